@@ -1,0 +1,341 @@
+Dervock-RCF specification
+=========================
+
+Dervock-RCF is the calibration fitter of a die-to-database reticle inspection
+processor. For every 128 x 128 tile it fits four parameters of the reference
+model to the captured image: the edge bias ``b``, the blur width ``s``, the
+gain ``g`` and the offset ``o``. The design is built in ASAP7 and runs at
+1.35 GHz at the SS corner (0.63 V, 100 C). Four identical fit partitions
+(``rcf_fit``, instances ``u_fit0`` to ``u_fit3``) sweep the tile and
+accumulate the normal equations. The top level (``rcf_top``) distributes the
+tile, holds the kernel table, sums the partitions and solves the 4 x 4 system.
+
+The ports, registers and the results record are given in
+:doc:`interface`. The solver's arithmetic is given in :doc:`solver`. The
+review of the plan is kept in :doc:`design_review`.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Model and fit
+-------------
+
+For every pixel the model predicts
+
+.. math::
+
+   M = g \cdot \bigl(K(s) * R + b \cdot (K(s) * E)\bigr) + o
+
+where ``R`` is the rendered reference, ``E`` the rendered edge map, ``C`` the
+captured image and ``K(s)`` the 5 x 5 blur kernel at blur width ``s``. The
+fitter runs four damped Gauss-Newton iterations per tile, starting from the
+parameters held in the start registers (``PARAM_B`` to ``PARAM_O``).
+
+The kernel is symmetric, so it has six distinct coefficients, one for each
+tap class:
+
+=========  ======================  ====
+class      taps (dx, dy)           taps
+=========  ======================  ====
+``c00``    (0, 0)                  1
+``c01``    (±1, 0), (0, ±1)        4
+``c11``    (±1, ±1)                4
+``c02``    (±2, 0), (0, ±2)        4
+``c12``    (±1, ±2), (±2, ±1)      8
+``c22``    (±2, ±2)                4
+=========  ======================  ====
+
+A lane first adds the pixels of each class (the class sum ``S``, unsigned 11
+bits) and then multiplies each class sum once by its coefficient.
+
+Per output pixel a lane forms these quantities. Every one is an exact integer
+operation followed by the stated rounding and saturation. ``sat18`` clips to
+the signed 18-bit range -131072 to 131071. ``>>`` is an arithmetic shift, so
+``(x + 2048) >> 12`` rounds half up.
+
+===========  ==============================================================  ==============
+quantity     definition                                                      format
+===========  ==============================================================  ==============
+``A``        ``sat18((sum_c K_c * S_c(R) + 2048) >> 12)``                    s18, 8 frac
+``D``        ``sat18((sum_c K'_c * S_c(R) + 2048) >> 12)``                   s18, 8 frac
+``B``        ``sat18((sum_c K_c * S_c(E) + 2048) >> 12)``                    s18, 8 frac
+``P``        ``sat18(A + ((b * B + 2048) >> 12))``                           s18, 8 frac
+``r``        ``sat18(256 * C - ((g * P + 2048) >> 12) - o)``                 s18, 8 frac
+===========  ==============================================================  ==============
+
+``K`` is the kernel and ``K'`` its derivative by one table step, both signed
+21 bits with 20 fraction bits. At the lanes ``b`` and ``g`` are signed 18
+bits with 12 fraction bits and ``o`` is signed 18 bits with 8 fraction bits.
+
+Each partition accumulates 14 sums over its 32 x 128 pixels, exactly, in
+signed 48 bits. They are read out in this order:
+
+=====  ========  =============  =====  ========  =============
+index  sum       fraction bits  index  sum       fraction bits
+=====  ========  =============  =====  ========  =============
+0      ``BB``    16             7      ``D``     8
+1      ``BD``    16             8      ``P``     8
+2      ``BP``    16             9      ``Br``    16
+3      ``DD``    16             10     ``Dr``    16
+4      ``DP``    16             11     ``Pr``    16
+5      ``PP``    16             12     ``r``     8
+6      ``B``     8              13     ``rr``    16
+=====  ========  =============  =====  ========  =============
+
+A product of two s18 values is at most 2^34 in magnitude, and a partition
+adds 4,096 of them, so a sum stays below 2^46 and never wraps. The top adds
+the four partitions in 50 bits and converts each total to FP32, rounding to
+nearest even, and scales it by 2^-16 or 2^-8 exactly.
+
+The top forms the normal equations ``N = J'J`` and the right-hand side
+``J'r`` with the Jacobian ``J = (g*B, g*D, P, 1)`` for ``(b, s, g, o)``:
+
+=======  =======  =======  =======  ==========
+``b``    ``s``    ``g``    ``o``    right side
+=======  =======  =======  =======  ==========
+g²·BB    g²·BD    g·BP     g·B      g·Br
+         g²·DD    g·DP     g·D      g·Dr
+                  PP       P        Pr
+                           16384    r
+=======  =======  =======  =======  ==========
+
+The diagonal is damped to ``N_ii * (1 + lambda) + eps_i``, with ``lambda``
+and the four floors ``eps_i`` taken from registers. The system is solved by
+Cholesky in FP32. A pivot that is not a number, at or below zero, or at or
+below its floor gives its parameter a zero step and sets that parameter's
+pivot flag. The step of a failed pivot is exactly the step of the reduced
+system without that parameter. The exact sequence of FP32 operations, the
+reciprocal square root and the rounding are given in :doc:`solver`.
+
+The blur-width column leaves out ``g * b * (K' * E)``, because the lanes
+form only the three convolutions ``K*R``, ``K'*R`` and ``K*E``. The fit
+therefore settles where these shortened normal equations hold, which is not
+the least-squares point when ``b`` is not zero. The reference model measures
+the difference on the test tiles (``model/bias_report.py``).
+
+Parameters and their conversion
+-------------------------------
+
+The four parameters are FP32 values. ``s`` counts table steps.
+
+At the start of every iteration the top converts ``b``, ``g`` and ``o`` to
+the lanes' fixed-point formats: the value is scaled by 2^12 (``b``, ``g``) or
+2^8 (``o``), rounded to the nearest integer with ties to even, and clipped
+to s18. NaN converts to zero. The converted value is written back as the
+exact FP32 value of the fixed-point number, and this written-back value is
+used to scale the sums (``g``) and as the base of the update. A clip or a
+NaN sets the saturation flag. A parameter that is out of the lanes' range
+therefore does not drift: every iteration fits the step from the value that
+the lanes used.
+
+The table step is ``n = round(s)``, ties to even. When ``s`` is NaN or
+``n`` lies outside 0 to 255, ``n`` is set to the nearest end (0 for NaN),
+``s`` is set to ``n``, the clamp flag is set, and in that iteration's solve
+the blur-width pivot is forced to fail, so ``ds = 0`` and the other three
+parameters get the step of the reduced system.
+
+After the solve the parameters become
+
+* ``b = b_w + db``, ``g = g_w + dg``, ``o = o_w + do``, where ``_w`` marks
+  the written-back value;
+* ``s = n + ds``, where ``n`` is the step that the lanes used.
+
+The record carries the parameters after the fourth update, unconverted.
+
+Start values, ``lambda`` and the floors live in the core clock domain. A tile
+copies all nine of them in the cycle that accepts its first beat
+(``ingest_first`` with ``ingest_valid`` and ``ingest_ready``) and uses that
+copy for all four iterations. A register write that arrives while a tile is
+in flight takes effect from the next tile. A reset of the AHB clock domain
+alone does not touch the copy or the registers.
+
+Tile stream
+-----------
+
+A tile is 3,136 beats of 128 bits on the ingest port. ``ingest_first`` marks
+its first beat. A reference-and-edge beat holds eight pixel pairs of one row:
+bits ``16i+7:16i`` are reference pixel ``i`` and bits ``16i+15:16i+8`` edge
+pixel ``i``. Beat ``j`` of a row holds columns ``8j`` to ``8j+7``.
+
+1. Outer halo rows, 64 beats: for ``j`` in 0 to 15, rows -2, -1, 128 and 129,
+   beat ``j``.
+2. Tile rows, 2,048 beats: for ``i`` in 0 to 31, for ``j`` in 0 to 15, for
+   ``p`` in 0 to 3, row ``32p + i``, beat ``j``.
+3. Captured pixels, 1,024 beats of 16 pixels in raster order (bits
+   ``8k+7:8k`` are column ``16m + k`` of beat ``m`` of a row).
+
+Partition ``p`` holds stripe rows 0 to 35, which are tile rows ``32p - 2``
+to ``32p + 33``. Rows -2, -1, 128 and 129 exist only in the stream. Tile rows
+``32p - 2`` and ``32p - 1`` (``p`` > 0) go to partition ``p - 1`` as stripe
+rows 32 and 33 and to partition ``p`` as stripe rows 0 and 1 in the same
+cycle; rows ``32p + 32`` and ``32p + 33`` likewise. In this order a partition
+receives at most two beats in any four cycles, and a bank at most one.
+
+A second ``ingest_first`` before the 3,136th beat of a tile is a restart
+error. The partial tile is dropped without a record, the error counter
+``ERR_COUNT`` is incremented, and the new tile is accepted from that beat on,
+once every bank has finished its writes (``ingest_ready`` stays low until
+then). The record of the new tile has the restart flag set. A beat other
+than the first of a tile with ``ingest_first`` low and no tile open is
+dropped and counted the same way.
+
+Memories
+--------
+
+Each partition holds nine 256 x 32 banks (``fakeram7_256x32``) for reference
+and edge pixels and one 256 x 128 macro (``fakeram_256x128``) for captured
+pixels. The top holds two 256 x 128 macros for the kernel table.
+
+==============  ==============================  =====================================
+memory          word                            address
+==============  ==============================  =====================================
+bank ``t mod 9``  columns ``2w`` and ``2w+1`` of  ``(t div 9) * 64 + w`` for stripe
+                  stripe row ``t``: reference in  row ``t``, ``w`` = column / 2
+                  bits 7:0 and 23:16, edge in
+                  15:8 and 31:24
+captured        16 pixels of one row, column    ``(row mod 32) * 8 + column / 16``
+                ``16m + k`` in bits ``8k+7:8k``
+table K         six K coefficients, class       table step ``n``
+                ``c`` in bits ``21c+20:21c``,
+                127:126 zero
+table K'        the six K' coefficients, same   table step ``n``
+                layout
+==============  ==============================  =====================================
+
+Any five consecutive stripe rows lie in five different banks, so the window
+reads one word from each of five banks in a cycle. Every macro sits behind a
+wrapper (``rcf_sram_256x32``, ``rcf_sram_256x128``) whose multiplexer
+selects the BIST engine's inputs. The select changes only while every chip
+enable of that level is low. The kit's behavioural models OR a write into the
+old word, so the project simulates its own models in ``rtl/sim``.
+
+Partition sweep
+---------------
+
+A sweep computes the 14 sums over stripe rows 2 to 33 (the partition's 32
+tile rows) and all 128 columns. For an output pixel the 5 x 5 window takes
+stripe rows ``t - 2`` to ``t + 2``. A column outside 0 to 127 repeats the
+edge column of the same row. Rows come from the stripe, including the halo
+rows.
+
+With ``LANES = 2`` the two lanes take two adjacent pixels (even column in
+lane 0) in every cycle, so a row takes 64 cycles. The window reads one word
+(two columns) from each of five banks per cycle and rotates the nine banks
+onto the five window rows in the macro read cycle. With ``LANES = 1`` one
+lane takes one pixel per cycle and a row takes 128 cycles. The captured
+macro is read once per 16 pixels.
+
+After the last pixel has left the lanes, the lane sum adds the lanes'
+accumulators and returns the 14 sums on ``acc_data``, one per cycle in index
+order, with ``acc_valid``. Every partition starts its sweep in the same cycle
+and returns its sums in the same cycles.
+
+Coefficient broadcast
+---------------------
+
+A table read returns 252 bits of coefficients one cycle after the address is
+applied. The broadcast registers them at the table, again in the spine and at
+the partition's input, and each lane loads its own copy from there. Every
+lane register therefore holds the new coefficients at most 5 cycles after the
+cycle in which the table read was issued (the specification's limit). The
+coefficients and the lane parameters are static during a sweep.
+
+Sequencer
+---------
+
+The sequencer runs one tile at a time:
+
+=====================================  ============================
+phase                                  cycles at two lanes, at most
+=====================================  ============================
+load, 3,136 beats at one a cycle       3,200
+table step from ``s``                  15
+table read to every lane register      5
+sweep, 32 rows of 64 cycles            2,080
+reduce, 14 sums of four partitions     30
+solve and parameter update             170
+one iteration                          2,300
+tile, load and four iterations         12,400
+=====================================  ============================
+
+The macros hold one stripe, so the next tile's first beat is accepted once
+the last sweep of the current tile has ended. While the fourth solve and the
+record run, the next tile loads.
+
+Results record
+--------------
+
+Each tile produces a two-beat record on the results port, described in
+:doc:`interface`. The record holds in its register while ``result_ready``
+is low. The sequencer does not start a tile's fourth solve before the
+previous record has left, so records never overtake or overwrite each other.
+
+Memory BIST
+-----------
+
+The TAP requests memory BIST. The sequencer grants the request only while no
+tile is in flight (no beat of an open tile accepted, no iteration running, no
+record waiting). While BIST runs, ``ingest_ready`` is low and table accesses
+over AHB get an ERROR response. March C- runs on all 42 macros at ``clk``,
+one engine per partition and one at the top, all started in the same cycle.
+BIST clears the table-valid bit. A tile that starts while the table is not
+valid is fitted from whatever the table holds and its record has the
+table-invalid flag set.
+
+Clocks
+------
+
+=========  ======  ============  ====================  =========================
+clock      port    period        uncertainty           relation
+=========  ======  ============  ====================  =========================
+core       clk     740.7 ps      22 ps setup, 8 ps     
+                                 hold
+AHB        hclk    2.0 ns        40 ps                 asynchronous to clk
+TAP        tck     20 ns         40 ps                 asynchronous to clk, hclk
+=========  ======  ============  ====================  =========================
+
+In scan shift mode ``clk`` and ``hclk`` run at 10 ns.
+
+Resets
+------
+
+=======  ======  ============================================  ==================
+reset    domain  effect                                        minimum length
+=======  ======  ============================================  ==================
+rst_n    clk     clears the core, partitions and the clk side  8 hclk periods
+                 of both crossings                             (16 ns)
+hresetn  hclk    clears the AHB slave and the hclk side of     8 hclk periods
+                 its crossing                                  (16 ns)
+trst_n   tck     TAP to Test-Logic-Reset, BIST request         2 tck periods
+                 dropped                                       (40 ns)
+=======  ======  ============================================  ==================
+
+Each reset is asserted asynchronously and released through a two-stage
+synchronizer in its own clock. The partitions take the synchronized core
+reset as a synchronous reset. Every register but the reset synchronizers and
+the TAP is reset synchronously, because no scan flop has an asynchronous
+reset.
+
+Each side of a crossing is cleared by its own reset and by the synchronized
+reset of the other side, so a reset of one domain alone neither hangs nor
+replays a transfer. While the core is in reset, the AHB slave answers every
+core-side address with an ERROR response, and ``ingest_ready`` and
+``result_valid`` are low. An AHB access that is waiting for the core when the
+core reset arrives ends with an ERROR response. A core reset alone clears the
+registers, the table-valid bit and any tile in flight; a record that was
+waiting is lost.
+
+Modes
+-----
+
+=====  ==================================  ==============================
+mode   clocks                              held by case analysis
+=====  ==================================  ==============================
+func   clk 740.7 ps, hclk 2 ns, tck 20 ns  ``scan_en`` = 0, ``test_mode`` = 0
+shift  clk and hclk 10 ns, tck 20 ns       ``scan_en`` = 1, ``test_mode`` = 1
+bist   as func                             BIST select = 1
+=====  ==================================  ==============================
+
+At ``rcf_fit`` the BIST select is the port ``bist_sel``; at ``rcf_top`` it is
+the sequencer's BIST select register.
