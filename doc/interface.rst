@@ -99,6 +99,12 @@ TABLE_WRITE   0x070   WO    \-              writes the staging words into table 
                                             bits 7:0 of both macros; reads return 0
 TABLE_READ    0x074   WO    \-              loads table step bits 7:0 into the staging
                                             words; reads return 0
+LOAD_CYCLES   0x080   RO    0               cycles from the first to the last accepted beat of
+                                            the last tile
+ITER_CYCLES   0x084   RO    0               cycles of the longest iteration of the last tile,
+                                            from its table-step request to its solve's end
+TILE_CYCLES   0x088   RO    0               cycles from the first accepted beat of the last
+                                            tile to its record's first valid beat
 ============  ======  ====  ==============  =================================================
 
 The coefficient classes are in the order ``c00``, ``c01``, ``c11``, ``c02``,
@@ -194,8 +200,9 @@ scan_out       out  32     scan chain outputs
 
 A reference-and-edge beat for stripe row ``t`` and beat ``j`` is written to
 bank ``t mod 9`` at the four words ``(t div 9) * 64 + 4j + k``, ``k`` = 0 to
-3, word ``k`` from bits ``32k+31:32k``. The top sends at most two beats in
-any four cycles and at most one to a bank in any four cycles.
+3, word ``k`` from bits ``32k+31:32k``. The top sends at most two reference-and-edge
+beats in any four cycles and at most one to a bank in any four cycles.
+Captured beats can come in every cycle.
 ``coef_valid`` and ``param_valid`` come at least three cycles before
 ``sweep_start``, and ``sweep_start`` comes only while ``wr_busy`` and
 ``sweep_busy`` are low. The first ``acc_valid`` follows ``sweep_start`` by

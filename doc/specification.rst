@@ -170,7 +170,9 @@ to ``32p + 33``. Rows -2, -1, 128 and 129 exist only in the stream. Tile rows
 ``32p - 2`` and ``32p - 1`` (``p`` > 0) go to partition ``p - 1`` as stripe
 rows 32 and 33 and to partition ``p`` as stripe rows 0 and 1 in the same
 cycle; rows ``32p + 32`` and ``32p + 33`` likewise. In this order a partition
-receives at most two beats in any four cycles, and a bank at most one.
+receives at most two reference-and-edge beats in any four cycles, and a bank
+at most one. Captured beats go to one partition at a time, 256 in a row, and
+its captured macro takes one a cycle.
 
 A second ``ingest_first`` before the 3,136th beat of a tile is a restart
 error. The partial tile is dropped without a record, the error counter
@@ -339,3 +341,129 @@ bist   as func                             BIST select = 1
 
 At ``rcf_fit`` the BIST select is the port ``bist_sel``; at ``rcf_top`` it is
 the sequencer's BIST select register.
+
+Control details
+---------------
+
+This section gives the behaviour of the top level's control units where the
+sections above leave a choice open. The testbench can rely on every value
+here.
+
+AHB transfers
+~~~~~~~~~~~~~
+
+The slave samples an address phase at every rising edge of ``hclk`` with
+``ahb_hready``, ``ahb_hsel`` and ``ahb_htrans`` NONSEQ or SEQ. It samples
+``ahb_hwdata`` in the first cycle of the data phase and then passes the
+access to ``clk``. An OKAY transfer holds ``ahb_hreadyout`` low for 6 or 7
+``hclk`` cycles, depending on the phase of the two clocks, and
+``TABLE_WRITE`` and ``TABLE_READ`` take no longer. ``ahb_hrdata`` is valid in
+the cycle that completes a read and holds until the next read completes.
+
+The slave gives an ERROR response without a crossing when ``ahb_hsize`` is
+not 2, when ``ahb_haddr`` bits 1:0 are not zero, or when it sees the core in
+reset. These responses take the minimum two cycles: one with
+``ahb_hreadyout`` low and ``ahb_hresp`` high, then one with both high. An
+address outside the map is answered with ERROR after the crossing. A master
+can start a new transfer in the second ERROR cycle.
+
+Only a write to ``TABLE_WRITE`` or ``TABLE_READ`` starts a table operation,
+and only such a write gets ERROR while a tile is in flight or BIST runs. A
+read of these two offsets returns 0 with OKAY at any time.
+
+A tile is in flight (``STATUS`` bit 0) from the cycle that accepts its first
+beat until its record's beat 1 has been taken. This includes the wait for the
+banks after a restart, and the time during which the tile's stripe waits for
+its last sweep.
+
+Crossings and resets
+~~~~~~~~~~~~~~~~~~~~
+
+The AHB crossing uses a request toggle from ``hclk`` and an acknowledge
+toggle from ``clk``, each passed through a two-stage synchronizer. A side
+takes a toggle only after it has read the same value on two edges in a row.
+The other side's reset is passed through a synchronizer too and falls no
+later than the toggle, so a reset of one side is always seen before its
+cleared toggle.
+
+While the AHB side sees the core in reset, it holds its request toggle at
+zero. An access that is waiting when the core reset arrives ends with ERROR
+and is never repeated after the reset. It may already have written its
+register, but the reset then clears that register. While the core side sees
+the AHB side in reset, it clears its acknowledge toggle and takes no request.
+An access that reached the core before an AHB reset completes in the core,
+and nothing else is written. The minimum reset lengths in the table above
+cover both directions, so they are unchanged.
+
+The TAP uses the synchronized ``trst_n`` as a synchronous reset. The reset
+must therefore stay low for at least one rising edge of ``tck``, which the
+minimum of two periods covers. Test-Logic-Reset reached by ``tap_tms``
+selects IDCODE but leaves the MBIST request bit as it is. Only ``trst_n``
+clears that bit.
+
+BIST
+~~~~
+
+The core takes the MBIST request on its rising edge, as seen after the
+synchronizer. A request bit that is still high after a core reset or a TAP
+reset does not start a run. To start another run, you write the bit 0 and
+then 1. A TAP reset also drops a request that the core has not yet granted.
+
+Once a request is pending and no tile is open, ``ingest_ready`` stays low
+until the run has ended. The core grants the run once no tile is in flight.
+From the grant, ``STATUS`` bit 2 and the MBIST register's running bit are
+high, and done and failed are cleared. At least four cycles later, with
+every ``wr_busy`` and ``sweep_busy`` low and no table operation in progress,
+the sequencer's ``bist_select`` rises. One cycle after that, the five engines
+get their start pulse in the same cycle. Once every engine reports done, the
+select falls, done and failed are set (failed if any engine failed), and
+``TABLE_CTRL`` bit 0 is cleared. The running bit falls one cycle later.
+
+Tile flow
+~~~~~~~~~
+
+``ingest_ready`` comes from a register. It falls in the cycle after the
+3,136th beat of a tile is accepted. It rises again once the tile's fourth
+sweep has returned all 14 sums. A tile's copy of ``PARAM_B`` to ``EPS_O``,
+and the table-invalid flag that its record carries, are both taken in the
+cycle that accepts its first beat.
+
+On a restart error the beat with ``ingest_first`` is accepted and starts the
+new tile. ``ingest_ready`` then stays low for at least 9 cycles, and until
+every partition's ``wr_busy`` is low. Only then is the held beat written as
+beat 0 of the new tile. A beat that arrives with ``ingest_first`` low while
+no tile is open is dropped. It is counted in ``ERR_COUNT`` and sets the
+restart flag of the next tile, like a restart.
+
+In each iteration the table read is issued one cycle after the solver's
+``prep_done``. ``coef_valid`` and ``param_valid`` reach the partitions 3
+cycles and 1 cycle after that read. ``sweep_start`` reaches the partitions 6
+cycles after the read, or later if a partition is still busy. A tile's
+fourth ``sweep_start`` also waits until the previous record's beat 1 has
+been taken.
+
+Records and counters
+~~~~~~~~~~~~~~~~~~~~
+
+``result_valid`` rises three cycles after the fourth ``solve_done``. Beat 1
+follows beat 0 in the cycle after beat 0 is taken. The sequence number
+counts the records formed since the core reset, modulo 2^16.
+``TILE_COUNT`` is incremented when a record's beat 1 is taken.
+
+================  ==================================================  ========================
+register          value                                               updated
+================  ==================================================  ========================
+``LOAD_CYCLES``   cycles from the first to the last accepted beat,    at each tile's last beat
+                  both counted (3,136 for a tile without gaps)
+``ITER_CYCLES``   longest iteration, from the cycle of the solver's   when the record is formed
+                  ``prep_start`` to the cycle of its ``solve_done``
+``TILE_CYCLES``   from the cycle that accepts the first beat to the   when ``result_valid``
+                  first cycle with ``result_valid`` high              rises
+================  ==================================================  ========================
+
+TAP timing
+~~~~~~~~~~
+
+The instruction register and the MBIST request are loaded on the rising
+edge of ``tck`` that leaves Update-IR or Update-DR. ``tap_tdo`` is low
+outside Shift-IR and Shift-DR.

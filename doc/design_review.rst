@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed by reading it against the requirements, working each
+finding as a concrete case. The table keeps every case that held, with the
+fix that the specification now carries and the test or run that covers it.
+Rows S1 and S2 come from a second reading of the plan. Later changes to the
+architecture add rows here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A blank edge map makes ``B`` zero, and a flat reference makes ``D``
+       zero because the derivative kernel sums to zero. With damping
+       ``lambda * N_ii`` alone the pivot stays zero, its reciprocal square
+       root is infinite and NaN reaches all four parameters, the table
+       address and the record with an ordinary status. On a flat tile the
+       ``g`` and ``o`` columns are dependent too.
+     - high
+     - Damping ``N_ii * (1 + lambda) + eps_i`` with programmable floors. A
+       pivot that is NaN, not positive or at or below its floor gives a zero
+       step and a flag. Conversions saturate and map NaN to zero.
+     - bench ``+test=singular`` (cases ``blank_edge``, ``flat_ref``)
+   * - R2
+     - The lanes use the kernel of ``round(s)`` while ``ds`` was added to
+       ``s``. With ``s0`` = 10.0 and a best width of 10.4 the width goes
+       10.4, 10.8, 10.2, 10.6 and never settles.
+     - medium
+     - ``s = round(s) + ds``.
+     - bench ``+test=width`` (case ``width_between``), reference model
+   * - R3
+     - With the halo order -2, 128, -1, 129, partition 0 receives three beats
+       in four cycles and a write port sized for two drops one.
+     - medium
+     - Halo order -2, -1, 128, 129, checked over the whole stream: at most
+       two beats per partition and one per bank in any four cycles. A second
+       ``ingest_first`` in a tile is an error and waits for the banks.
+     - model test of the stream order, write-port assertion, bench
+       ``+test=restart``
+   * - R4
+     - The two sides of the AHB crossing were reset apart. A core reset
+       alone replays a command, an AHB reset alone makes a phantom write,
+       and an access during a core reset is never acknowledged, so the bus
+       hangs.
+     - high
+     - Each side of a crossing is cleared by its own reset and the other
+       side's synchronized reset. Core-side addresses get ERROR while the
+       core is in reset. Reset lengths cover the other clock's
+       synchronizers.
+     - bench ``+test=reset_core``, ``+test=reset_ahb``, ``+test=reset_all``
+   * - R5
+     - A BIST start during a sweep switches the 42 wrappers two cycles later,
+       the tile's record goes out with normal status and March C- leaves the
+       table all zero, so later tiles are singular. The select change is
+       timed in no mode.
+     - high
+     - BIST is granted only between tiles, ``ingest_ready`` is low and table
+       accesses get ERROR while it runs, sources switch only with every chip
+       enable low, and BIST clears the table-valid bit, which the next
+       tile's record reports.
+     - bench ``+test=bist``, bist mode constraints
+   * - R6
+     - When the table address clamps, ``s`` keeps drifting past the table
+       end, and ``g`` and ``o`` settle against a frozen ``s`` column (4.8%
+       excess residual energy in a one-dimensional case).
+     - medium
+     - On a clamp ``s`` is set to the end step, its pivot is forced to fail
+       (zero step for ``s``, the reduced system's step for the others), and
+       a flag is set.
+     - bench ``+test=width`` (case ``width_beyond``)
+   * - R7
+     - The blur-width column leaves out ``g * b * (K' * E)``, so the fit
+       settles where the shortened normal equations hold, not at the
+       least-squares point (a three-pixel case: energy 8 against 2).
+     - high
+     - No change to the lanes, which form exactly the three convolutions
+       that the requirements name. The specification states the bias.
+     - ``model/bias_report.py``, results in :doc:`model`
+   * - R8
+     - The cycle table gave 20 cycles from table read to lanes, where the
+       requirements cap that interval at 5.
+     - medium
+     - Separate budgets: table step at most 15 cycles, table read to every
+       lane register at most 5 (three register stages).
+     - coefficient-latency script on the synthesized and final netlists
+   * - R9
+     - With a 435 um die, two 162 um partitions and an 85 um spine, the gaps
+       at the west and east edges were 13 um, over the 12 um limit.
+     - medium
+     - Partitions sit against the west and east die edges and the spine
+       takes the remaining width.
+     - floorplan check ``scripts/check_floorplan.py`` on the placed top
+   * - R10
+     - With a 6-cycle multiply-add and a 12-cycle reciprocal square root
+       the solve's dependency chain is about 150 cycles, over its share of
+       140.
+     - medium
+     - Shares rebalanced: sweep 2,080, reduce 30, solve 170, table step 15,
+       table to lanes 5.
+     - bench goal on ``iteration_cycles`` (at most 2,300)
+   * - S1
+     - The lanes use saturated 18-bit ``b``, ``g`` and ``o`` while the
+       update added each step to the unsaturated FP32 value. With a true gain
+       0.5 above the largest lane gain ``L``, every sweep after the first
+       runs at ``L`` and each solve adds 0.5 again, so the record reports
+       ``L + 2.0`` with no flag. A NaN start value became zero in the lanes
+       but stayed NaN in the record.
+     - high
+     - After every conversion the lanes' fixed-point values are written back
+       as the FP32 parameters, scale the sums and serve as the base of the
+       update. A clip or NaN sets the saturation flag.
+     - bench ``+test=params`` (cases ``gain_beyond``, ``nan_start``),
+       reference model
+   * - S2
+     - The plan did not say when a tile takes its start parameters, lambda
+       and floors. An AHB reset during the second sweep could hand the solver
+       reset values, and a host write during the load could give the old
+       set, the new set or a mixture.
+     - medium
+     - The registers live in the core clock domain and are written through
+       the crossing. A tile copies all nine in the cycle that accepts its
+       first beat and uses the copy for all four iterations.
+     - bench ``+test=ahb`` (cases ``config_a``, ``config_b``) and
+       ``+test=params`` (AHB reset during a sweep)
