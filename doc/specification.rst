@@ -189,21 +189,26 @@ Each partition holds nine 256 x 32 banks (``fakeram7_256x32``) for reference
 and edge pixels and one 256 x 128 macro (``fakeram_256x128``) for captured
 pixels. The top holds two 256 x 128 macros for the kernel table.
 
-==============  ==============================  =====================================
-memory          word                            address
-==============  ==============================  =====================================
-bank ``t mod 9``  columns ``2w`` and ``2w+1`` of  ``(t div 9) * 64 + w`` for stripe
-                  stripe row ``t``: reference in  row ``t``, ``w`` = column / 2
-                  bits 7:0 and 23:16, edge in
-                  15:8 and 31:24
-captured        16 pixels of one row, column    ``(row mod 32) * 8 + column / 16``
-                ``16m + k`` in bits ``8k+7:8k``
-table K         six K coefficients, class       table step ``n``
-                ``c`` in bits ``21c+20:21c``,
-                127:126 zero
-table K'        the six K' coefficients, same   table step ``n``
-                layout
-==============  ==============================  =====================================
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - memory
+     - word
+     - address
+   * - bank ``t mod 9``
+     - columns ``2w`` and ``2w+1`` of stripe row ``t``, reference in bits
+       7:0 and 23:16, edge in 15:8 and 31:24
+     - ``(t div 9) * 64 + w`` for stripe row ``t``, ``w`` = column / 2
+   * - captured
+     - 16 pixels of one row, column ``16m + k`` in bits ``8k+7:8k``
+     - ``(row mod 32) * 8 + column / 16``
+   * - table K
+     - six K coefficients, class ``c`` in bits ``21c+20:21c``, 127:126 zero
+     - table step ``n``
+   * - table K'
+     - the six K' coefficients, same layout
+     - table step ``n``
 
 Any five consecutive stripe rows lie in five different banks, so the window
 reads one word from each of five banks in a cycle. Every macro sits behind a
@@ -453,8 +458,8 @@ counts the records formed since the core reset, modulo 2^16.
 ================  ==================================================  ========================
 register          value                                               updated
 ================  ==================================================  ========================
-``LOAD_CYCLES``   cycles from the first to the last accepted beat,    at each tile's last beat
-                  both counted (3,136 for a tile without gaps)
+``LOAD_CYCLES``   cycles from the first to the last accepted beat     at each tile's last beat
+                  (3,135 for a tile without gaps)
 ``ITER_CYCLES``   longest iteration, from the cycle of the solver's   when the record is formed
                   ``prep_start`` to the cycle of its ``solve_done``
 ``TILE_CYCLES``   from the cycle that accepts the first beat to the   when ``result_valid``
