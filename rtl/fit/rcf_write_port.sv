@@ -138,13 +138,13 @@ module rcf_write_port (
   end
 
   // Check for lost beats and bank collisions
-  // The check waits for known state, because a start before the first reset
-  // leaves the slots unknown in a four-state simulation.
+  // Case equality keeps the check quiet on unknown state before the first
+  // reset in a four-state simulation.
   always_ff @(posedge clk) begin
-    if (rst_n && !$isunknown({bank_beat, slot_free, slot_active, slot_bank})) begin
-      assert (!(bank_beat && !slot_free[0] && !slot_free[1]))
+    if (rst_n) begin
+      assert (!(bank_beat === 1'b1 && slot_free === 2'b00))
         else $error("write port dropped a beat for stripe row %0d", beat_row);
-      assert (!(slot_active[0] && slot_active[1] && (slot_bank[0] & slot_bank[1]) != 9'd0))
+      assert (!(slot_active === 2'b11 && (slot_bank[0] & slot_bank[1]) !== 9'd0))
         else $error("write port slots collide on one bank");
     end
   end
