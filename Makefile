@@ -1,0 +1,201 @@
+# Dervock-RCF build
+
+ROOT         := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD        ?= $(ROOT)/build
+NUM_THREADS  ?= 8
+PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+
+include $(ROOT)/tools/tools.mk
+
+.PHONY: all fit top place pictures clean-flow FORCE
+all: fit top
+
+FORCE:
+
+#######################################################################
+# Implementation flow: synthesis, floorplan, power grid, placement
+#######################################################################
+
+# Kit files, referenced in place
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      := $(PLATFORM_DIR)/lef
+VT_TAGS      ?= R L
+vt_libs       = $(foreach vt,$(VT_TAGS), \
+                  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+                  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib \
+                  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz)
+SLOW_LIBS    := $(call vt_libs,SS)
+FAST_LIBS    := $(call vt_libs,FF)
+TYPICAL_LIBS := $(call vt_libs,TT)
+TECH_LEF     := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS    := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+SRAM_NAMES   := fakeram7_256x32 fakeram_256x128
+SRAM_LEFS    := $(foreach m,$(SRAM_NAMES),$(LEF_DIR)/$(m).lef)
+SRAM_LIBS    := $(foreach m,$(SRAM_NAMES),$(LIB_DIR)/$(m).lib)
+RC_TCL       := $(PLATFORM_DIR)/setRC.tcl
+TRACKS_TCL   := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+
+# Cells kept out
+# DFFHQx4 has no scan twin. Synthesis uses no scan flop, because the layout
+# swaps them in after the floorplan.
+DONT_USE     ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+PNR_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFLQx4*
+
+FIT_RTL      ?= $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/fit/*.sv))
+TOP_RTL      ?= $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/top/*.sv))
+FIT_SDC      ?= $(ROOT)/constraints/rcf_fit/flow.sdc
+TOP_SDC      ?= $(ROOT)/constraints/rcf_top/flow.sdc
+
+# The flow SDC sources its neighbours, which count as inputs too
+FIT_SDC_ALL   = $(sort $(FIT_SDC) $(wildcard $(dir $(FIT_SDC))*.sdc))
+TOP_SDC_ALL   = $(sort $(TOP_SDC) $(wildcard $(dir $(TOP_SDC))*.sdc))
+
+FIT          := $(BUILD)/rcf_fit
+TOP          := $(BUILD)/rcf_top
+FIT_VIEWS    := $(FIT)/views/rcf_fit.lef $(foreach corner,slow fast typical,$(FIT)/views/rcf_fit_$(corner).lib)
+
+SDC_HELPERS  ?= /opt/signoff
+
+# Scripts that each stage sources
+common_tcl    = $(foreach f,$(2),$(ROOT)/flow/common/$(f).tcl) $(ROOT)/flow/$(1)/setup.tcl
+FLOORPLAN_TCL = kit reports scan power
+PLACE_TCL     = kit reports scan placement
+FLOW_SETTINGS = -s "VT_TAGS=$(VT_TAGS)" -s "PNR_DONT_USE=$(PNR_DONT_USE)" -s "PNR=$(PNR)"
+PLACE_HOOKS   = $(PNR_HOOK_REPAIR)
+
+export PLATFORM_DIR TECH_LEF CELL_LEFS SRAM_LEFS SRAM_LIBS SLOW_LIBS FAST_LIBS TYPICAL_LIBS RC_TCL TRACKS_TCL
+export PNR_DONT_USE PNR_HOOK_REPAIR NUM_THREADS
+export FLOW_ROOT := $(ROOT)/flow
+
+# Stage runner: name, level folder, command
+define run_stage
+	@mkdir -p $(2)/logs $(2)/reports
+	@echo "== $(1) $(notdir $(2)) started $$(date +%T)"
+	@/usr/bin/time -f "$(1) %e s %M kB" -o $(2)/logs/$(1).time $(3) > $(2)/logs/$(1).log 2>&1 \
+	  || { tail -30 $(2)/logs/$(1).log; echo "== $(1) $(notdir $(2)) failed, see $(2)/logs/$(1).log"; exit 1; }
+	@echo "== $(1) $(notdir $(2)) done: $$(cat $(2)/logs/$(1).time)"
+endef
+
+synth_env = SYNTH_TOP=$(1) SYNTH_NETLIST=$(2)/synth/$(1).v SYNTH_REPORTS=$(2)/reports \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(3)" SYNTH_TECH_LEF=$(TECH_LEF) \
+	SYNTH_LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(4)" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_FILES="$(5)" SYNTH_INCLUDES="$(ROOT)/rtl/common" SYNTH_SDC=$(6) \
+	SYNTH_SDC_DIRS="$(SDC_HELPERS)" SYNTH_RC_TCL=$(RC_TCL) SYNTH_EFFORT=$(SYNTH_EFFORT) NUM_THREADS=$(NUM_THREADS)
+
+cell_report = $(ROOT)/scripts/cell_report.py $(2)/synth/$(1).v --title "$(1) synthesis" \
+	--lef $(TECH_LEF) $(foreach f,$(CELL_LEFS) $(SRAM_LEFS) $(3),--lef $(f)) \
+	$(foreach m,$(SRAM_NAMES) rcf_fit,--macro $(m)) > $(2)/reports/synth_cells.rpt
+
+pnr_env = LEVEL=$(1) LEVEL_DIR=$(2) SDC_FILE=$(3)
+
+# Partition
+.PHONY: synth-fit floorplan-fit place-fit views-fit fit
+synth-fit: $(FIT)/synth/rcf_fit.v
+floorplan-fit: $(FIT)/floorplan.odb
+place-fit: $(FIT)/place.odb
+views-fit: $(FIT_VIEWS)
+fit: place-fit views-fit
+
+$(FIT)/synth.inputs: FORCE
+	@$(ROOT)/scripts/stamp.sh $@ -s "DONT_USE=$(DONT_USE)" -s "SYNTH_EFFORT=$(SYNTH_EFFORT)" \
+	  -s "VT_TAGS=$(VT_TAGS)" $(FIT_RTL) $(FIT_SDC_ALL) $(ROOT)/tools/synth.tcl
+
+$(FIT)/synth/rcf_fit.v: $(FIT)/synth.inputs
+	$(call run_stage,synth,$(FIT),env $(call synth_env,rcf_fit,$(FIT),$(SRAM_LIBS),,$(FIT_RTL),$(FIT_SDC)) $(SYNTH_RUN))
+	@$(call cell_report,rcf_fit,$(FIT))
+	@cat $(FIT)/reports/synth_cells.rpt
+
+$(FIT)/floorplan.inputs: $(FIT)/synth/rcf_fit.v FORCE
+	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $< $(FIT_SDC_ALL) \
+	  $(call common_tcl,rcf_fit,$(FLOORPLAN_TCL)) $(ROOT)/flow/rcf_fit/floorplan.tcl
+
+$(FIT)/floorplan.odb: $(FIT)/floorplan.inputs
+	$(call run_stage,floorplan,$(FIT),env $(call pnr_env,rcf_fit,$(FIT),$(FIT_SDC)) \
+	  NETLIST=$(FIT)/synth/rcf_fit.v $(PNR_RUN) $(ROOT)/flow/rcf_fit/floorplan.tcl)
+
+$(FIT)/place.inputs: $(FIT)/floorplan.odb FORCE
+	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $< $(FIT_SDC_ALL) \
+	  $(call common_tcl,rcf_fit,$(PLACE_TCL)) $(PLACE_HOOKS) $(ROOT)/flow/rcf_fit/place.tcl
+
+$(FIT)/place.odb: $(FIT)/place.inputs
+	$(call run_stage,place,$(FIT),env $(call pnr_env,rcf_fit,$(FIT),$(FIT_SDC)) \
+	  $(PNR_RUN) $(ROOT)/flow/rcf_fit/place.tcl)
+
+$(FIT)/views.inputs: $(FIT)/place.odb FORCE
+	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $< $(FIT_SDC_ALL) \
+	  $(ROOT)/flow/common/kit.tcl $(ROOT)/flow/common/views.tcl
+
+# One session a corner, so that no view takes another corner's delays
+$(FIT_VIEWS) &: $(FIT)/views.inputs
+	$(call run_stage,views_slow,$(FIT),env $(call pnr_env,rcf_fit,$(FIT),$(FIT_SDC)) \
+	  VIEW_CORNER=slow $(PNR_RUN) $(ROOT)/flow/common/views.tcl)
+	$(call run_stage,views_fast,$(FIT),env $(call pnr_env,rcf_fit,$(FIT),$(FIT_SDC)) \
+	  VIEW_CORNER=fast $(PNR_RUN) $(ROOT)/flow/common/views.tcl)
+	$(call run_stage,views_typical,$(FIT),env $(call pnr_env,rcf_fit,$(FIT),$(FIT_SDC)) \
+	  VIEW_CORNER=typical $(PNR_RUN) $(ROOT)/flow/common/views.tcl)
+
+# Top level, with the partition as a hardened block
+.PHONY: synth-top floorplan-top place-top top
+synth-top: $(TOP)/synth/rcf_top.v
+floorplan-top: $(TOP)/floorplan.odb
+place-top: $(TOP)/place.odb
+top: place-top
+
+$(TOP)/synth.inputs: $(FIT_VIEWS) FORCE
+	@$(ROOT)/scripts/stamp.sh $@ -s "DONT_USE=$(DONT_USE)" -s "SYNTH_EFFORT=$(SYNTH_EFFORT)" \
+	  -s "VT_TAGS=$(VT_TAGS)" $(TOP_RTL) $(TOP_SDC_ALL) $(ROOT)/tools/synth.tcl $(FIT_VIEWS)
+
+$(TOP)/synth/rcf_top.v: $(TOP)/synth.inputs
+	$(call run_stage,synth,$(TOP),env $(call synth_env,rcf_top,$(TOP),$(SRAM_LIBS) $(FIT)/views/rcf_fit_slow.lib,$(FIT)/views/rcf_fit.lef,$(TOP_RTL),$(TOP_SDC)) $(SYNTH_RUN))
+	@$(call cell_report,rcf_top,$(TOP),$(FIT)/views/rcf_fit.lef)
+	@cat $(TOP)/reports/synth_cells.rpt
+
+$(TOP)/floorplan.inputs: $(TOP)/synth/rcf_top.v FORCE
+	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $< $(TOP_SDC_ALL) $(FIT_VIEWS) \
+	  $(call common_tcl,rcf_top,$(FLOORPLAN_TCL)) $(ROOT)/flow/rcf_top/floorplan.tcl
+
+$(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
+	$(call run_stage,floorplan,$(TOP),env $(call pnr_env,rcf_top,$(TOP),$(TOP_SDC)) \
+	  NETLIST=$(TOP)/synth/rcf_top.v BLOCK_DIR=$(FIT)/views $(PNR_RUN) $(ROOT)/flow/rcf_top/floorplan.tcl)
+
+$(TOP)/place.inputs: $(TOP)/floorplan.odb FORCE
+	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $< $(TOP_SDC_ALL) $(FIT_VIEWS) \
+	  $(call common_tcl,rcf_top,$(PLACE_TCL)) $(PLACE_HOOKS) $(ROOT)/flow/rcf_top/place.tcl
+
+$(TOP)/place.odb: $(TOP)/place.inputs
+	$(call run_stage,place,$(TOP),env $(call pnr_env,rcf_top,$(TOP),$(TOP_SDC)) \
+	  BLOCK_DIR=$(FIT)/views $(PNR_RUN) $(ROOT)/flow/rcf_top/place.tcl)
+
+# Both levels placed
+place: place-fit place-top
+
+# Pictures of the placed levels
+.PHONY: picture-fit picture-top
+pictures: picture-fit picture-top
+picture-fit: $(FIT)/place.odb
+	$(call run_stage,picture,$(FIT),env LEVEL=rcf_fit LEVEL_DIR=$(FIT) $(VIEWER_RUN) $(ROOT)/flow/common/picture.tcl)
+picture-top: $(TOP)/place.odb
+	$(call run_stage,picture,$(TOP),env LEVEL=rcf_top LEVEL_DIR=$(TOP) BLOCK_DIR=$(FIT)/views \
+	  $(VIEWER_RUN) $(ROOT)/flow/common/picture.tcl)
+
+# Runtimes, memory and stage figures
+.PHONY: flow-summary
+flow-summary:
+	@for level in $(FIT) $(TOP); do \
+	  echo "== $$(basename $$level)"; \
+	  cat $$level/logs/*.time 2>/dev/null; \
+	  cat $$level/reports/synth_results.rpt $$level/reports/place_summary.rpt 2>/dev/null; \
+	done
+
+clean-flow:
+	rm -rf $(FIT) $(TOP)
+
+#######################################################################
+# Test bench
+#######################################################################
+
+#######################################################################
+# Sign-off
+#######################################################################

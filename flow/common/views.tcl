@@ -1,0 +1,33 @@
+# Block abstract and timing views
+
+source [file join $::env(FLOW_ROOT) common kit.tcl]
+
+set corner [flow_setting VIEW_CORNER]
+set view_dir [file join $level_dir views]
+file mkdir $view_dir
+
+# Drop driving cells from the constraints
+# The model would else count the clock port's driver into every arc, which
+# makes hold at the top read better than flat timing does. The command is
+# replaced for the whole read, so files that the SDC sources are covered too.
+set dropped_driving_cells 0
+rename set_driving_cell kept_set_driving_cell
+proc set_driving_cell {args} {
+  incr ::dropped_driving_cells
+}
+
+read_db [file join $level_dir place.odb]
+read_kit_libs $corner
+read_sdc [flow_setting SDC_FILE]
+rename set_driving_cell {}
+rename kept_set_driving_cell set_driving_cell
+puts "views: $dropped_driving_cells set_driving_cell commands left out"
+set_kit_parasitics
+estimate_parasitics -placement
+
+# Write the views of this corner
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers [file join $view_dir $level.lef]
+}
+write_timing_model -library_name ${level}_$corner -cell_name $level [file join $view_dir ${level}_$corner.lib]
+puts "views: wrote the $corner views of $level"

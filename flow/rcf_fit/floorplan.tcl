@@ -1,0 +1,130 @@
+# Partition floorplan
+
+source [file join $::env(FLOW_ROOT) common kit.tcl]
+source [file join $::env(FLOW_ROOT) common reports.tcl]
+source [file join $::env(FLOW_ROOT) common scan.tcl]
+source [file join $::env(FLOW_ROOT) common power.tcl]
+source [file join $::env(FLOW_ROOT) rcf_fit setup.tcl]
+
+# Read the design
+read_kit_lefs
+read_kit_libs slow
+read_verilog [flow_setting NETLIST]
+link_design $level
+read_sdc [flow_setting SDC_FILE]
+set_kit_parasitics
+set_dont_use [flow_setting PNR_DONT_USE]
+
+# Size the core
+initialize_floorplan -utilization $core_utilization \
+  -aspect_ratio [expr {1.0 / $core_width_over_height}] \
+  -core_space $core_margin -site $site
+source [flow_setting TRACKS_TCL]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Read back the core box
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+puts "floorplan: core from $core_x0 $core_y0 to top $core_y1"
+
+# Find the macros
+proc macros_of {master} {
+  set names {}
+  foreach cell [get_cells -hierarchical -filter "ref_name == $master"] {
+    lappend names [get_full_name $cell]
+  }
+  return [lsort -dictionary $names]
+}
+set banks [macros_of $bank_master]
+set captures [macros_of $capture_master]
+if {[llength $banks] != 9 || [llength $captures] != 1} {
+  error "floorplan: expected nine banks and one capture macro, found [llength $banks] and [llength $captures]"
+}
+set pairs {}
+for {set index 0} {$index < 8} {incr index 2} {
+  lappend pairs [lrange $banks $index [expr {$index + 1}]]
+}
+lappend pairs [list [lindex $banks 8] [lindex $captures 0]]
+
+proc macro_size {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
+}
+
+# Place the macro pairs
+# A macro has its pins on its west edge in R0, so the western macro of a pair
+# is mirrored to face east. North row macros are flipped as well, so that
+# both rows keep their pins in the same order from the core edge.
+proc place_pairs {pairs indexes row} {
+  global core_x0 core_y0 core_y1 pin_channel pair_gap
+  set x $core_x0
+  foreach index $indexes {
+    lassign [lindex $pairs $index] west east
+    lassign [macro_size $west] west_width west_height
+    lassign [macro_size $east] east_width east_height
+    if {$row eq "north"} {
+      place_macro -macro_name $west -location [list $x [expr {$core_y1 - $west_height}]] -orientation R180
+      set x [expr {$x + $west_width + $pin_channel}]
+      place_macro -macro_name $east -location [list $x [expr {$core_y1 - $east_height}]] -orientation MX
+    } else {
+      place_macro -macro_name $west -location [list $x $core_y0] -orientation MY
+      set x [expr {$x + $west_width + $pin_channel}]
+      place_macro -macro_name $east -location [list $x $core_y0] -orientation R0
+    }
+    set x [expr {$x + $east_width + $pair_gap}]
+  }
+  puts "floorplan: $row row ends at x $x"
+}
+place_pairs $pairs $north_pairs north
+place_pairs $pairs $south_pairs south
+
+# Keep cells off the macro halos
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set halo [expr {round($macro_halo * $dbu)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+}
+
+# Insert taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Build the power grid
+build_block_grid
+
+# Place the pins on the spine side
+set die [$block getDieArea]
+set die_y1 [expr {[$die yMax] / double($dbu)}]
+set north_names {}
+foreach pattern $north_end_ports {
+  foreach port [get_ports $pattern] {
+    lappend north_names [get_full_name $port]
+  }
+}
+set other_names {}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name ni $north_names} {
+    lappend other_names $name
+  }
+}
+set_io_pin_constraint -pin_names $north_names \
+  -region "$pin_edge:[expr {$die_y1 - $north_end_length}]-$die_y1"
+set_io_pin_constraint -pin_names $other_names -region "$pin_edge:*"
+place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+
+# Swap in scan flops
+swap_scan_flops $scan_enable $scan_exclude
+
+save_stage floorplan
+write_stage_report floorplan

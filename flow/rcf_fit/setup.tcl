@@ -1,0 +1,50 @@
+# Partition settings
+
+# Floorplan
+set core_utilization 62
+set core_width_over_height 1.2
+set core_margin 1.08
+set site asap7sc7p5t
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# Macros
+# Each pair faces its pins into a shared channel; the backs of two pairs
+# stand a small gap apart. Pairs are listed west to east.
+set bank_master fakeram7_256x32
+set capture_master fakeram_256x128
+set macro_halo 1.08
+set pin_channel 10.8
+set pair_gap 2.16
+set north_pairs {0 1}
+set south_pairs {2 3 4}
+
+# Pins
+set pin_edge right
+set pin_layer M4
+set north_end_ports {clk coef_*}
+set north_end_length 45.0
+
+# Power grid
+# The straps stand at twice the kit's pitch, which leaves one free M5 and M6
+# slot between straps over the lanes for later straps.
+set rail_width 0.018
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 10.8
+set m6_width 0.288
+set m6_spacing 0.096
+set m6_pitch 10.8
+set macro_m5_pitch 2.16
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Scan
+set scan_enable scan_en
+set scan_first_chain 0
+set scan_chains 32
+set scan_exclude {}
+
+# Placement
+set place_density 0.70
+set setup_margin 0

@@ -1,0 +1,16 @@
+# Tool names and options
+
+SYNTH        ?= gatesyn
+PNR          ?= laypnr
+VIEWER       ?= openroad
+
+# Synthesis
+SYNTH_EFFORT ?= medium
+SYNTH_RUN     = $(SYNTH) $(ROOT)/tools/synth.tcl
+
+# Place and route
+PNR_RUN       = $(PNR) -no_init -no_splash -threads $(NUM_THREADS) -exit
+PNR_HOOK_REPAIR ?= $(ROOT)/tools/hooks/repair.tcl
+
+# Pictures
+VIEWER_RUN    = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
