@@ -1,0 +1,14 @@
+# Partition memory BIST mode
+
+set clk_period 740.7
+source [file join [file dirname [info script]] clocks.sdc]
+
+# Hold the scan inputs as in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+# Select the BIST engine at every SRAM wrapper to time its paths into the
+# macros. The select changes only while every chip enable is low.
+set_case_analysis 1 [get_ports bist_sel]
+
+source [file join [file dirname [info script]] interface.sdc]

@@ -1,0 +1,13 @@
+# Partition implementation constraints
+
+set clk_period 740.7
+source [file join [file dirname [info script]] clocks.sdc]
+source [file join [file dirname [info script]] interface.sdc]
+
+# Scan controls
+# scan_en and test_mode stay free here, so that placement and repair see the
+# shift paths and build a buffer tree for scan_en. They change only between
+# shift and capture, so 20% of the period is left outside for them.
+set scan_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$outside -max [expr {0.2 * $clk_period}] $scan_controls
+set_input_delay {*}$outside -min 0 $scan_controls

@@ -1,0 +1,17 @@
+# Top implementation constraints
+
+set clk_period 740.7
+set hclk_period 2000
+source [file join [file dirname [info script]] clocks.sdc]
+source [file join [file dirname [info script]] interface.sdc]
+source [file join [file dirname [info script]] tap.sdc]
+source [file join [file dirname [info script]] crossings.sdc]
+source [file join [file dirname [info script]] resets.sdc]
+
+# Scan controls
+# scan_en and test_mode stay free here, so that placement and repair see the
+# shift paths and build a buffer tree for scan_en. They change only between
+# shift and capture, so 20% of the period is left outside for them.
+set scan_controls [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max [expr {0.2 * $clk_period}] $scan_controls
+set_input_delay {*}$core_outside -min 0 $scan_controls

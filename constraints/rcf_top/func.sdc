@@ -1,0 +1,15 @@
+# Top functional mode
+
+set clk_period 740.7
+set hclk_period 2000
+source [file join [file dirname [info script]] clocks.sdc]
+
+# Hold the scan controls in functional mode to time the capture paths alone.
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] interface.sdc]
+source [file join [file dirname [info script]] tap.sdc]
+source [file join [file dirname [info script]] crossings.sdc]
+source [file join [file dirname [info script]] resets.sdc]
+source [file join [file dirname [info script]] scan_off.sdc]

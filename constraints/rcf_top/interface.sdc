@@ -1,0 +1,40 @@
+# Top interface
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
+set_load 5 [all_outputs]
+
+# Budgets count from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set ahb_outside [at_mean_arrival hclk]
+
+# Tile ingest, west edge
+set ingest_inputs [get_ports {ingest_valid ingest_first ingest_data*}]
+set_input_delay {*}$core_outside -max 330 $ingest_inputs
+set_input_delay {*}$core_outside -min 0 $ingest_inputs
+set_output_delay {*}$core_outside -max 330 [get_ports ingest_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports ingest_ready]
+
+# Results, east edge
+set_input_delay {*}$core_outside -max 300 [get_ports result_ready]
+set_input_delay {*}$core_outside -min 0 [get_ports result_ready]
+set result_outputs [get_ports {result_valid result_last result_data*}]
+set_output_delay {*}$core_outside -max 300 $result_outputs
+set_output_delay {*}$core_outside -min 0 $result_outputs
+
+# AHB-Lite, south edge
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
+set_input_delay {*}$ahb_outside -max 1000 $ahb_inputs
+set_input_delay {*}$ahb_outside -min 0 $ahb_inputs
+set_output_delay {*}$ahb_outside -max 1000 $ahb_outputs
+set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
+
+# Scan chains, south edge
+# The tester takes 20% of the period on each side of the chains.
+set scan_budget [expr {0.2 * $clk_period}]
+set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
