@@ -47,6 +47,8 @@ module rcf_ingest (
   logic [2:0]  settle_count;
   logic        error_seen;
   logic [11:0] beat_count;
+  logic [8:0][31:0] config_delayed;
+  logic        start_delayed;
 
   logic        beat_valid;
   logic [11:0] beat_index;
@@ -119,9 +121,29 @@ module rcf_ingest (
   end
 
   // Copy the configuration for the tile
+  // The copy is taken from a register one cycle behind the configuration, so
+  // that the wide enable comes from a register and not from the ingest port.
+  // It still holds the values of the cycle that accepted the first beat.
+  always_ff @(posedge clk) begin
+    config_delayed <= config_words;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      start_delayed <= 1'b0;
+    end else begin
+      start_delayed <= start_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_delayed) begin
+      tile_config <= config_delayed;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (start_now) begin
-      tile_config <= config_words;
       tile_restart <= error_seen || restart_now;
       tile_table_invalid <= !table_valid;
     end
