@@ -78,15 +78,17 @@ proc write_stage_report {stage} {
     puts $file [format "%-28s %.1f ps" "setup WNS" [worst_slack -max]]
     puts $file [format "%-28s %.1f ps" "setup TNS" [total_negative_slack -max]]
 
-    # Time once more without scan_en
-    # Sign-off holds scan_en by case analysis in func mode, so its paths
-    # count in shift mode only, at 10 ns.
-    set scan_ports [get_ports -quiet scan_en]
-    if {[llength $scan_ports] > 0} {
-      set_false_path -from $scan_ports
-      puts $file [format "%-28s %.1f ps" "setup WNS without scan_en" [worst_slack -max]]
-      puts $file [format "%-28s %.1f ps" "setup TNS without scan_en" [total_negative_slack -max]]
-      unset_path_exceptions -from $scan_ports
+    # Time once more in func mode
+    # Sign-off holds scan_en and test_mode at 0 by case analysis in func mode,
+    # so their own paths count in shift mode only, at 10 ns.
+    set test_ports [get_ports -quiet {scan_en test_mode}]
+    if {[llength $test_ports] > 0} {
+      set_case_analysis 0 $test_ports
+      puts $file [format "%-28s %.1f ps" "setup WNS func" [worst_slack -max]]
+      puts $file [format "%-28s %.1f ps" "setup TNS func" [total_negative_slack -max]]
+      report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+        -fields {slew cap fanout} > [file join $report_dir ${stage}_timing_func.rpt]
+      unset_case_analysis $test_ports
     }
   }
   close $file

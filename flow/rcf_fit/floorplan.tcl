@@ -15,6 +15,10 @@ read_sdc [flow_setting SDC_FILE]
 set_kit_parasitics
 set_dont_use [flow_setting PNR_DONT_USE]
 
+# Swap in scan flops
+# The swap comes first, so that the core is sized with the scan flops.
+swap_scan_flops $scan_enable $scan_exclude
+
 # Size the core
 initialize_floorplan -utilization $core_utilization \
   -aspect_ratio [expr {1.0 / $core_width_over_height}] \
@@ -122,9 +126,6 @@ set_io_pin_constraint -pin_names $north_names \
   -region "$pin_edge:[expr {$die_y1 - $north_end_length}]-$die_y1"
 set_io_pin_constraint -pin_names $other_names -region "$pin_edge:*"
 place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
-
-# Swap in scan flops
-swap_scan_flops $scan_enable $scan_exclude
 
 save_stage floorplan
 write_stage_report floorplan
