@@ -32,9 +32,22 @@ set_output_delay {*}$ahb_outside -max 1000 $ahb_outputs
 set_output_delay {*}$ahb_outside -min 0 $ahb_outputs
 
 # Scan chains, south edge
-# The tester takes 20% of the period on each side of the chains.
+# The tester takes 20% of the period on each side of the chains. Chain 143
+# holds the AHB slave's registers on hclk; the other chains are on clk.
 set scan_budget [expr {0.2 * $clk_period}]
-set_input_delay {*}$core_outside -max $scan_budget [get_ports scan_in*]
-set_input_delay {*}$core_outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$core_outside -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_outside -min 0 [get_ports scan_out*]
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 143} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set ahb_scan_in [get_ports {scan_in[143]}]
+set ahb_scan_out [get_ports {scan_out[143]}]
+set_input_delay {*}$core_outside -max $scan_budget $core_scan_in
+set_input_delay {*}$core_outside -min 0 $core_scan_in
+set_output_delay {*}$core_outside -max $scan_budget $core_scan_out
+set_output_delay {*}$core_outside -min 0 $core_scan_out
+set_input_delay {*}$ahb_outside -max $scan_budget $ahb_scan_in
+set_input_delay {*}$ahb_outside -min 0 $ahb_scan_in
+set_output_delay {*}$ahb_outside -max $scan_budget $ahb_scan_out
+set_output_delay {*}$ahb_outside -min 0 $ahb_scan_out

@@ -62,13 +62,43 @@ proc swap_scan_flops {scan_enable exclude} {
   return $swapped
 }
 
+# Clock port that drives a flop
+# The walk goes back through buffers and clock gates, which the tree does
+# not have yet when the chains are stitched.
+proc scan_clock_root {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms] > 0} {
+      return [[lindex $bterms 0] getName]
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach pin {CLK A} {
+          set input [[$iterm getInst] findITerm $pin]
+          if {$input ne "NULL"} {
+            set next [$input getNet]
+            break
+          }
+        }
+        break
+      }
+    }
+    set net $next
+  }
+  return ""
+}
+
 # Stitch chains by location
-# The flops are cut into bands by x and taken in a snake within each band, so
-# that a chain stays local. A chain ends on a scan_out port whose tie cell
-# from the RTL is removed.
+# Each clock gets chains of its own, in proportion to its flops, so that no
+# chain crosses between clocks. Within a clock the flops are cut into bands
+# by x and taken in a snake within each band, so that a chain stays local. A
+# chain ends on a scan_out port whose tie cell from the RTL is removed.
 proc stitch_scan_chains {scan_in scan_out first_chain chains exclude} {
   set block [ord::get_db_block]
-  set flops {}
+  set domains [dict create]
+  set count 0
   foreach inst [$block getInsts] {
     if {![string match "SDFH*" [[$inst getMaster] getName]]} {
       continue
@@ -80,27 +110,56 @@ proc stitch_scan_chains {scan_in scan_out first_chain chains exclude} {
       }
     }
     if {!$skip} {
+      set root [scan_clock_root $inst]
+      if {$root eq ""} {
+        error "scan: no clock port found for [$inst getName]"
+      }
       lassign [$inst getLocation] x y
-      lappend flops [list $inst $x $y]
+      dict lappend domains $root [list $inst $x $y]
+      incr count
     }
   }
-  set count [llength $flops]
   if {$count < $chains} {
     error "scan: $count flops for $chains chains"
   }
 
-  # Order by x bands, then snake in y
-  set flops [lsort -integer -index 1 $flops]
-  set per_chain [expr {($count + $chains - 1) / $chains}]
+  # Share the chains among the clocks
+  set shares [dict create]
+  set given 0
+  set largest ""
+  dict for {root flops} $domains {
+    set share [expr {max(1, int(round(double($chains) * [llength $flops] / $count)))}]
+    dict set shares $root $share
+    incr given $share
+    if {$largest eq "" || [llength $flops] > [llength [dict get $domains $largest]]} {
+      set largest $root
+    }
+  }
+  dict incr shares $largest [expr {$chains - $given}]
+
+  # Order each clock's flops by x bands, then snake in y
+  # Clocks go in name order, so the constraints know which chains are whose.
+  set bands {}
+  foreach root [lsort [dict keys $domains]] {
+    set flops [dict get $domains $root]
+    set share [dict get $shares $root]
+    set flops [lsort -integer -index 1 $flops]
+    set per_chain [expr {([llength $flops] + $share - 1) / $share}]
+    for {set index 0} {$index < $share} {incr index} {
+      set band [lrange $flops [expr {$index * $per_chain}] [expr {($index + 1) * $per_chain - 1}]]
+      if {[llength $bands] % 2} {
+        set band [lsort -integer -decreasing -index 2 $band]
+      } else {
+        set band [lsort -integer -index 2 $band]
+      }
+      lappend bands $band
+    }
+    puts "scan: clock $root has [llength $flops] flops in $share chains"
+  }
+
   set lengths {}
   for {set chain 0} {$chain < $chains} {incr chain} {
-    set band [lrange $flops [expr {$chain * $per_chain}] [expr {($chain + 1) * $per_chain - 1}]]
-    if {$chain % 2} {
-      set band [lsort -integer -decreasing -index 2 $band]
-    } else {
-      set band [lsort -integer -index 2 $band]
-    }
-
+    set band [lindex $bands $chain]
     set port [expr {$first_chain + $chain}]
     set in_term [$block findBTerm "${scan_in}\[$port\]"]
     set out_term [$block findBTerm "${scan_out}\[$port\]"]

@@ -50,11 +50,12 @@ set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Scan
-# The top's own chains are 128 to 143; synchronizers stay out of them.
+# The top's own chains are 128 to 143. Synchronizers and the TAP stay out of
+# them, because the TAP must keep its state while the chains shift.
 set scan_enable scan_en
 set scan_first_chain 128
 set scan_chains 16
-set scan_exclude {*.stage1* *.stage2*}
+set scan_exclude {*.stage1* *.stage2* u_tap.*}
 
 # Placement
 set place_density 0.60
