@@ -69,13 +69,15 @@ interval                                     cycles
 ``prep_start`` to ``prep_done``              8
 ``acc_valid`` to the total in the register   6
   file
-last ``acc_valid`` to ``solve_done``         169
+last ``acc_valid`` to ``solve_done``         161
 ===========================================  ======
 
 The limits are 15 cycles for the conversion and 200 cycles (30 for the
 reduce and 170 for the solve and update) from the last ``acc_valid`` to
 ``solve_done``. Most of the solve time is the chain of dependent operations
-through the four pivots and the back substitution.
+through the four pivots and the back substitution. A multiply-add writes its
+result 6 cycles after it issues, and a reciprocal square root 10 cycles after
+it issues.
 
 FP32 arithmetic
 ---------------
@@ -156,7 +158,7 @@ an arithmetic shift (floor division by a power of two).
 
 The result lies within 0.53 ulp of the exact reciprocal square root over the
 whole input range. The unit reuses one 30 x 18-bit multiplier for steps 4 to
-6 and writes its result 12 cycles after it issues.
+6 and writes its result 10 cycles after it issues.
 
 Pivot test
 ----------

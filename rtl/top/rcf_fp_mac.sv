@@ -24,6 +24,9 @@ module rcf_fp_mac #(
   logic [31:0]          a0;
   logic [31:0]          b0;
   logic [31:0]          c0;
+  logic [11:0]          digit_one;
+  logic [11:0]          digit_two;
+  logic [10:0]          digit_negative;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -40,7 +43,31 @@ module rcf_fp_mac #(
     c0 <= in_c;
   end
 
-  // stage 1: classify and form six partial products
+  // radix-4 Booth digits of the b significand
+  // Digit 11 takes the hidden bit as its top bit, so it is always negative,
+  // and the hidden bit alone forms a last digit of 1.
+  logic [24:0] booth_bits;
+
+  assign booth_bits = {1'b1, in_b[22:0], 1'b0};
+
+  for (genvar digit = 0; digit < 12; digit++) begin : g_digit
+    logic [2:0] triple;
+
+    assign triple = booth_bits[2 * digit +: 3];
+
+    always_ff @(posedge clk) begin
+      digit_one[digit] <= triple[1] ^ triple[0];
+      digit_two[digit] <= (triple == 3'b100) || (triple == 3'b011);
+    end
+
+    if (digit < 11) begin : g_sign
+      always_ff @(posedge clk) begin
+        digit_negative[digit] <= triple[2];
+      end
+    end
+  end
+
+  // stage 1: classify and compress the partial products to two rows
   logic        a_zero;
   logic        b_zero;
   logic        a_special;
@@ -48,7 +75,10 @@ module rcf_fp_mac #(
   logic        a_nan;
   logic        b_nan;
   logic [23:0] a_significand;
-  logic [23:0] b_significand;
+  logic [11:0] negative;
+  logic [47:0] partial_rows [13];
+  logic [47:0] tree_sum;
+  logic [47:0] tree_carry;
 
   assign a_zero = a0[30:23] == 8'd0;
   assign b_zero = b0[30:23] == 8'd0;
@@ -57,11 +87,87 @@ module rcf_fp_mac #(
   assign a_nan = a_special && a0[22:0] != 23'd0;
   assign b_nan = b_special && b0[22:0] != 23'd0;
   assign a_significand = {1'b1, a0[22:0]};
-  assign b_significand = {1'b1, b0[22:0]};
+  assign negative = {1'b1, digit_negative};
+
+  // one row for each digit
+  // A negative row is inverted and its +1 goes into the next row. The sign
+  // bits are inverted, and row 0 carries the constant that this needs.
+  for (genvar digit = 0; digit < 12; digit++) begin : g_row
+    logic [24:0] multiple;
+    logic [24:0] row_bits;
+
+    assign multiple = ({25{digit_one[digit]}} & {1'b0, a_significand})
+                    | ({25{digit_two[digit]}} & {a_significand, 1'b0});
+    assign row_bits = multiple ^ {25{negative[digit]}};
+
+    if (digit == 0) begin : g_first
+      assign partial_rows[digit] = {20'h5_5555, ~negative[0], negative[0], negative[0], row_bits};
+    end else begin : g_other
+      assign partial_rows[digit] = 48'({~negative[digit], row_bits, 1'b0, negative[digit - 1]})
+                                << (2 * digit - 2);
+    end
+  end
+
+  assign partial_rows[12] = {a_significand, 1'b0, negative[11], 22'd0};
+
+  // rows left after a number of 3:2 levels
+  function automatic int rows_after(int level);
+    int count;
+    count = 13;
+    for (int pass = 0; pass < level; pass++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  // levels that take the rows down to two
+  function automatic int tree_levels();
+    int level;
+    level = 0;
+    while (rows_after(level) > 2) begin
+      level++;
+    end
+    return level;
+  endfunction
+
+  localparam int TREE_LEVELS = tree_levels();
+
+  for (genvar level = 0; level <= TREE_LEVELS; level++) begin : g_tree
+    localparam int COUNT = rows_after(level);
+    localparam int GROUPS = rows_after(level - 1) / 3;
+
+    logic [47:0] level_rows [COUNT];
+
+    if (level == 0) begin : g_input
+      assign level_rows = partial_rows;
+    end else begin : g_compress
+      // compress each group of three rows to a sum and a carry
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        logic [47:0] x;
+        logic [47:0] y;
+        logic [47:0] z;
+
+        assign x = g_tree[level - 1].level_rows[3 * group];
+        assign y = g_tree[level - 1].level_rows[3 * group + 1];
+        assign z = g_tree[level - 1].level_rows[3 * group + 2];
+        assign level_rows[2 * group] = x ^ y ^ z;
+        assign level_rows[2 * group + 1] = {(x[46:0] & y[46:0]) | (x[46:0] & z[46:0])
+                                          | (y[46:0] & z[46:0]), 1'b0};
+      end
+
+      for (genvar index = 2 * GROUPS; index < COUNT; index++) begin : g_pass
+        assign level_rows[index] = g_tree[level - 1].level_rows[index + GROUPS];
+      end
+    end
+  end
+
+  assign tree_sum = g_tree[TREE_LEVELS].level_rows[0];
+  assign tree_carry = g_tree[TREE_LEVELS].level_rows[1];
 
   logic                 valid1;
   logic [TAG_WIDTH-1:0] tag1;
-  logic [27:0]          partial1 [6];
+  logic [47:0]          sum1;
+  logic [47:0]          carry1;
   logic [9:0]           exponent1;
   logic                 sign1;
   logic                 nan1;
@@ -79,9 +185,8 @@ module rcf_fp_mac #(
 
   always_ff @(posedge clk) begin
     tag1 <= tag0;
-    for (int slice = 0; slice < 6; slice++) begin
-      partial1[slice] <= a_significand * b_significand[4 * slice +: 4];
-    end
+    sum1 <= tree_sum;
+    carry1 <= tree_carry;
     exponent1 <= {2'b00, a0[30:23]} + {2'b00, b0[30:23]};
     sign1 <= a0[31] ^ b0[31];
     nan1 <= a_nan || b_nan || (a_special && b_zero) || (b_special && a_zero);
@@ -90,7 +195,7 @@ module rcf_fp_mac #(
     c1 <= c0;
   end
 
-  // stage 2: add the partial products
+  // stage 2: add the two rows
   logic                 valid2;
   logic [TAG_WIDTH-1:0] tag2;
   logic [47:0]          product2;
@@ -111,12 +216,7 @@ module rcf_fp_mac #(
 
   always_ff @(posedge clk) begin
     tag2 <= tag1;
-    product2 <= {20'd0, partial1[0]}
-              + {16'd0, partial1[1], 4'd0}
-              + {12'd0, partial1[2], 8'd0}
-              + {8'd0, partial1[3], 12'd0}
-              + {4'd0, partial1[4], 16'd0}
-              + {partial1[5], 20'd0};
+    product2 <= sum1 + carry1;
     exponent2 <= exponent1;
     sign2 <= sign1;
     nan2 <= nan1;

@@ -40,11 +40,29 @@ module rcf_reduce (
     data0 <= acc_data;
   end
 
-  // stage 1: add the partitions in pairs
+  // stage 1: compress the four sums to two rows
+  logic [49:0] extended [4];
+  logic [49:0] first_sum;
+  logic [49:0] first_carry;
+  logic [49:0] second_sum;
+  logic [49:0] second_carry;
+
+  always_comb begin
+    for (int partition = 0; partition < 4; partition++) begin
+      extended[partition] = {{2{data0[partition][47]}}, data0[partition]};
+    end
+    first_sum = extended[0] ^ extended[1] ^ extended[2];
+    first_carry = {(extended[0][48:0] & extended[1][48:0]) | (extended[0][48:0] & extended[2][48:0])
+                 | (extended[1][48:0] & extended[2][48:0]), 1'b0};
+    second_sum = first_sum ^ first_carry ^ extended[3];
+    second_carry = {(first_sum[48:0] & first_carry[48:0]) | (first_sum[48:0] & extended[3][48:0])
+                  | (first_carry[48:0] & extended[3][48:0]), 1'b0};
+  end
+
   logic        valid1;
   logic [3:0]  index1;
-  logic [48:0] pair1_low;
-  logic [48:0] pair1_high;
+  logic [49:0] sum1;
+  logic [49:0] carry1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -56,14 +74,23 @@ module rcf_reduce (
 
   always_ff @(posedge clk) begin
     index1 <= index0;
-    pair1_low <= {data0[0][47], data0[0]} + {data0[1][47], data0[1]};
-    pair1_high <= {data0[2][47], data0[2]} + {data0[3][47], data0[3]};
+    sum1 <= second_sum;
+    carry1 <= second_carry;
   end
 
-  // stage 2: total in 50 bits
+  // stage 2: total and magnitude
+  // A negative total is negated as the complement of the total less one,
+  // which a second adder forms beside the first.
+  logic [49:0] total;
+  logic [49:0] total_less_one;
+
+  assign total = sum1 + carry1;
+  assign total_less_one = (~(sum1 ^ carry1)) + {(sum1[48:0] | carry1[48:0]), 1'b0};
+
   logic        valid2;
   logic [3:0]  index2;
-  logic [49:0] total2;
+  logic        sign2;
+  logic [49:0] magnitude2;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -75,13 +102,32 @@ module rcf_reduce (
 
   always_ff @(posedge clk) begin
     index2 <= index1;
-    total2 <= {pair1_low[48], pair1_low} + {pair1_high[48], pair1_high};
+    sign2 <= total[49];
+    magnitude2 <= total[49] ? ~total_less_one : total;
   end
 
-  // stage 3: magnitude
+  // stage 3: coarse normalize by 16-bit groups
+  logic [1:0]  coarse;
+  logic [49:0] coarse_shifted;
+
+  always_comb begin
+    if (magnitude2[49:34] != 16'd0) begin
+      coarse = 2'd0;
+    end else if (magnitude2[33:18] != 16'd0) begin
+      coarse = 2'd1;
+    end else if (magnitude2[17:2] != 16'd0) begin
+      coarse = 2'd2;
+    end else begin
+      coarse = 2'd3;
+    end
+    coarse_shifted = magnitude2 << {coarse, 4'd0};
+  end
+
   logic        valid3;
   logic [3:0]  index3;
   logic        sign3;
+  logic        zero3;
+  logic [1:0]  coarse3;
   logic [49:0] magnitude3;
 
   always_ff @(posedge clk) begin
@@ -94,20 +140,24 @@ module rcf_reduce (
 
   always_ff @(posedge clk) begin
     index3 <= index2;
-    sign3 <= total2[49];
-    magnitude3 <= total2[49] ? -total2 : total2;
+    sign3 <= sign2;
+    zero3 <= magnitude2 == 50'd0;
+    coarse3 <= coarse;
+    magnitude3 <= coarse_shifted;
   end
 
-  // stage 4: normalize
+  // stage 4: fine normalize within the top group
+  logic [3:0] fine;
   logic [5:0] leading;
 
   always_comb begin
-    leading = 6'd50;
-    for (int bit_index = 0; bit_index <= 49; bit_index++) begin
+    fine = 4'd15;
+    for (int bit_index = 34; bit_index <= 49; bit_index++) begin
       if (magnitude3[bit_index]) begin
-        leading = 6'(49 - bit_index);
+        fine = 4'(49 - bit_index);
       end
     end
+    leading = {coarse3, fine};
   end
 
   logic        linear;
@@ -132,8 +182,8 @@ module rcf_reduce (
   always_ff @(posedge clk) begin
     index4 <= index3;
     sign4 <= sign3;
-    zero4 <= magnitude3 == 50'd0;
-    normalized4 <= magnitude3 << leading;
+    zero4 <= zero3;
+    normalized4 <= magnitude3 << fine;
     exponent4 <= 8'd176 - {2'b00, leading} - (linear ? 8'd8 : 8'd16);
   end
 

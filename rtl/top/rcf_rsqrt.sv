@@ -24,7 +24,7 @@ module rcf_rsqrt (
       state <= 4'd0;
     end else if (start) begin
       state <= 4'd1;
-    end else if (state == 4'd12) begin
+    end else if (state == 4'd10) begin
       state <= 4'd0;
     end else if (state != 4'd0) begin
       state <= state + 4'd1;
@@ -32,7 +32,7 @@ module rcf_rsqrt (
   end
 
   assign busy = state != 4'd0;
-  assign done = state == 4'd12;
+  assign done = state == 4'd10;
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -212,57 +212,164 @@ module rcf_rsqrt (
     end
   end
 
+  // rows left after a number of 3:2 levels
+  function automatic int rows_after(int rows, int level);
+    int count;
+    count = rows;
+    for (int pass = 0; pass < level; pass++) begin
+      count = 2 * (count / 3) + count % 3;
+    end
+    return count;
+  endfunction
+
+  // levels that take a number of rows down to two
+  function automatic int tree_levels(int rows);
+    int level;
+    level = 0;
+    while (rows_after(rows, level) > 2) begin
+      level++;
+    end
+    return level;
+  endfunction
+
+  localparam int INTERPOLATION_LEVELS = tree_levels(12);
+  localparam int TREE_LEVELS = tree_levels(19);
+
   // seed by linear interpolation
-  logic [16:0] interpolation_low;
-  logic [15:0] interpolation_high;
+  // The rows of SLOPE * STEP enter the carry-save sum inverted, and their
+  // eleven +1s stand in the low bits of the base row.
+  logic [28:0] interpolation_rows [12];
+  logic [28:0] interpolation_sum;
+  logic [28:0] interpolation_carry;
+
+  for (genvar row = 0; row < 11; row++) begin : g_interpolation_row
+    assign interpolation_rows[row] = ~(step[row] ? 29'(slope) << row : 29'd0);
+  end
+
+  assign interpolation_rows[11] = {base, 11'd11};
+
+  for (genvar level = 0; level <= INTERPOLATION_LEVELS; level++) begin : g_interpolation_tree
+    localparam int COUNT = rows_after(12, level);
+    localparam int GROUPS = rows_after(12, level - 1) / 3;
+
+    logic [28:0] level_rows [COUNT];
+
+    if (level == 0) begin : g_input
+      assign level_rows = interpolation_rows;
+    end else begin : g_compress
+      // compress each group of three rows to a sum and a carry
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        logic [28:0] x;
+        logic [28:0] y;
+        logic [28:0] z;
+
+        assign x = g_interpolation_tree[level - 1].level_rows[3 * group];
+        assign y = g_interpolation_tree[level - 1].level_rows[3 * group + 1];
+        assign z = g_interpolation_tree[level - 1].level_rows[3 * group + 2];
+        assign level_rows[2 * group] = x ^ y ^ z;
+        assign level_rows[2 * group + 1] = {(x[27:0] & y[27:0]) | (x[27:0] & z[27:0])
+                                          | (y[27:0] & z[27:0]), 1'b0};
+      end
+
+      for (genvar index = 2 * GROUPS; index < COUNT; index++) begin : g_pass
+        assign level_rows[index] = g_interpolation_tree[level - 1].level_rows[index + GROUPS];
+      end
+    end
+  end
+
   logic [17:0] seed;
 
   always_ff @(posedge clk) begin
     if (state == 4'd2) begin
-      interpolation_low <= slope * step[5:0];
-      interpolation_high <= slope * step[10:6];
+      interpolation_sum <= g_interpolation_tree[INTERPOLATION_LEVELS].level_rows[0];
+      interpolation_carry <= g_interpolation_tree[INTERPOLATION_LEVELS].level_rows[1];
     end
     if (state == 4'd3) begin
-      seed <= 18'(({base, 11'd0} - {12'd0, interpolation_low} - {7'd0, interpolation_high, 6'd0}) >> 11);
+      seed <= 18'((interpolation_sum + interpolation_carry) >> 11);
     end
   end
 
-  // shared multiplier, two stages, with an addend; every operand comes
-  // straight from a register, so the next multiplicand is chosen in a cycle
-  // of its own after the previous product
-  logic signed [29:0] multiplicand;
-  logic signed [50:0] addend;
-  logic signed [50:0] partial_first;
-  logic signed [32:0] partial [1:5];
-  logic signed [50:0] sum;
-  logic signed [50:0] product;
+  // shared multiplier of two stages with an addend
+  // The adder of the second stage loads the next multiplicand directly, so
+  // the three passes follow each other without a gap.
+  logic [29:0]  multiplicand;
+  logic [50:31] addend_high;
+  logic [50:0]  addend;
+  logic [50:0]  partial_rows [19];
+  logic [50:0]  tree_sum;
+  logic [50:0]  tree_carry;
+  logic [50:0]  sum_row;
+  logic [50:0]  carry_row;
+  logic [50:13] next_product;
+  logic [50:19] product;
+  logic [50:31] seed_addend;
 
-  always_comb begin
-    case (state)
-      4'd4:    addend = '0;
-      4'd7:    addend = -(51'sd1 <<< 46);
-      default: addend = {2'b00, seed, 31'd0};
-    endcase
-  end
+  assign next_product = 38'((sum_row + carry_row) >> 13);
+
+  // The rows carry inverted sign bits. Their correction, 2^29 - 2^47, is
+  // folded into the addend.
+  assign seed_addend = {2'b00, seed} + 20'hF_0000;
+  assign addend = {addend_high, 31'h2000_0000};
 
   always_ff @(posedge clk) begin
-    partial_first <= 51'(multiplicand * $signed({1'b0, seed[2:0]})) + addend;
-    for (int slice = 1; slice < 6; slice++) begin
-      partial[slice] <= multiplicand * $signed({1'b0, seed[3 * slice +: 3]});
+    if (state == 4'd3) begin
+      multiplicand <= {5'd0, operand};
+      addend_high <= 20'hF_0000;
+    end
+    if (state == 4'd5) begin
+      multiplicand <= {1'b0, next_product[41:13]};
+      addend_high <= 20'hE_8000;
+    end
+    if (state == 4'd7) begin
+      multiplicand <= ~next_product[45:16];
+      addend_high <= seed_addend;
     end
   end
 
-  assign sum = partial_first + (51'(partial[1]) <<< 3) + (51'(partial[2]) <<< 6)
-             + (51'(partial[3]) <<< 9) + (51'(partial[4]) <<< 12) + (51'(partial[5]) <<< 15);
+  // one row for each seed bit
+  for (genvar row = 0; row < 18; row++) begin : g_row
+    assign partial_rows[row] = 51'({~(seed[row] && multiplicand[29]),
+                                    seed[row] ? multiplicand[28:0] : 29'd0}) << row;
+  end
+
+  assign partial_rows[18] = addend;
+
+  for (genvar level = 0; level <= TREE_LEVELS; level++) begin : g_tree
+    localparam int COUNT = rows_after(19, level);
+    localparam int GROUPS = rows_after(19, level - 1) / 3;
+
+    logic [50:0] level_rows [COUNT];
+
+    if (level == 0) begin : g_input
+      assign level_rows = partial_rows;
+    end else begin : g_compress
+      // compress each group of three rows to a sum and a carry
+      for (genvar group = 0; group < GROUPS; group++) begin : g_group
+        logic [50:0] x;
+        logic [50:0] y;
+        logic [50:0] z;
+
+        assign x = g_tree[level - 1].level_rows[3 * group];
+        assign y = g_tree[level - 1].level_rows[3 * group + 1];
+        assign z = g_tree[level - 1].level_rows[3 * group + 2];
+        assign level_rows[2 * group] = x ^ y ^ z;
+        assign level_rows[2 * group + 1] = {(x[49:0] & y[49:0]) | (x[49:0] & z[49:0])
+                                          | (y[49:0] & z[49:0]), 1'b0};
+      end
+
+      for (genvar index = 2 * GROUPS; index < COUNT; index++) begin : g_pass
+        assign level_rows[index] = g_tree[level - 1].level_rows[index + GROUPS];
+      end
+    end
+  end
+
+  assign tree_sum = g_tree[TREE_LEVELS].level_rows[0];
+  assign tree_carry = g_tree[TREE_LEVELS].level_rows[1];
 
   always_ff @(posedge clk) begin
-    product <= sum;
-    case (state)
-      4'd3:    multiplicand <= {5'd0, operand};
-      4'd6:    multiplicand <= {1'b0, product[41:13]};
-      4'd9:    multiplicand <= ~product[45:16];
-      default: multiplicand <= multiplicand;
-    endcase
+    sum_row <= tree_sum;
+    carry_row <= tree_carry;
+    product <= next_product[50:19];
   end
 
   // round the refined value and pack

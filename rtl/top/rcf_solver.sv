@@ -109,9 +109,10 @@ module rcf_solver (
   end
 
   // program, with the next operation fetched into a register ahead of issue
+  // The counter rests at 0 between solves, so acc_valid only enables the
+  // first fetch and stays off the path through the program table.
   logic       start_program;
   logic [5:0] pc;
-  logic [5:0] fetch_address;
   logic       running;
   logic       preparing;
   logic       fetch_is_rsqrt;
@@ -130,10 +131,9 @@ module rcf_solver (
   logic       finished;
 
   assign start_program = acc_valid && !running;
-  assign fetch_address = start_program ? 6'd0 : pc;
 
   rcf_solve_program u_program (
-    .address  (fetch_address),
+    .address  (pc),
     .is_rsqrt (fetch_is_rsqrt),
     .negate   (fetch_negate),
     .dest     (fetch_dest),
@@ -408,6 +408,7 @@ module rcf_solver (
         failed <= 4'd0;
       end else if (running && finished && pending == 64'd0) begin
         running <= 1'b0;
+        pc <= 6'd0;
       end else if (issue) begin
         pc <= pc + 6'd1;
       end
