@@ -70,6 +70,14 @@ if {[llength $gates] > 0} {
 }
 puts "synth: [llength $gates] instantiated clock gates kept"
 
+# Aim below the period
+# Left alone, synthesis spends all spare slack on area, and placement wires
+# then cost the top about 60 ps.
+set aim [setting SYNTH_AIM 1.0]
+if {$aim != 1.0} {
+  set_layout_estimate -figures [list aim $aim]
+}
+
 # Build the netlist
 synthesize -effort $effort
 report_results > $reports/synth_results.rpt

@@ -6,6 +6,7 @@ VIEWER       ?= openroad
 
 # Synthesis
 SYNTH_EFFORT ?= medium
+SYNTH_AIM    ?= 0.92
 SYNTH_RUN     = $(SYNTH) $(ROOT)/tools/synth.tcl
 
 # Place and route
