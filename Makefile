@@ -82,7 +82,8 @@ synth_env = SYNTH_TOP=$(1) SYNTH_NETLIST=$(2)/synth/$(1).v SYNTH_REPORTS=$(2)/re
 	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_MACRO_LIBS="$(3)" SYNTH_TECH_LEF=$(TECH_LEF) \
 	SYNTH_LEFS="$(CELL_LEFS) $(SRAM_LEFS) $(4)" SYNTH_DONT_USE="$(DONT_USE)" \
 	SYNTH_FILES="$(5)" SYNTH_INCLUDES="$(ROOT)/rtl/common" SYNTH_SDC=$(6) \
-	SYNTH_SDC_DIRS="$(SDC_HELPERS)" SYNTH_RC_TCL=$(RC_TCL) SYNTH_EFFORT=$(SYNTH_EFFORT) NUM_THREADS=$(NUM_THREADS)
+	SYNTH_SDC_DIRS="$(SDC_HELPERS)" SYNTH_RC_TCL=$(RC_TCL) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_AIM=$(SYNTH_AIM) \
+	NUM_THREADS=$(NUM_THREADS)
 
 cell_report = $(ROOT)/scripts/cell_report.py $(2)/synth/$(1).v --title "$(1) synthesis" \
 	--lef $(TECH_LEF) $(foreach f,$(CELL_LEFS) $(SRAM_LEFS) $(3),--lef $(f)) \
@@ -99,7 +100,7 @@ views-fit: $(FIT_VIEWS)
 fit: place-fit views-fit
 
 $(FIT)/synth.inputs: FORCE
-	@$(ROOT)/scripts/stamp.sh $@ -s "DONT_USE=$(DONT_USE)" -s "SYNTH_EFFORT=$(SYNTH_EFFORT)" \
+	@$(ROOT)/scripts/stamp.sh $@ -s "DONT_USE=$(DONT_USE)" -s "SYNTH_EFFORT=$(SYNTH_EFFORT)" -s "SYNTH_AIM=$(SYNTH_AIM)" \
 	  -s "VT_TAGS=$(VT_TAGS)" $(FIT_RTL) $(FIT_SDC_ALL) $(ROOT)/tools/synth.tcl
 
 $(FIT)/synth/rcf_fit.v: $(FIT)/synth.inputs
@@ -144,7 +145,7 @@ place-top: $(TOP)/place.odb
 top: place-top
 
 $(TOP)/synth.inputs: $(FIT_VIEWS) FORCE
-	@$(ROOT)/scripts/stamp.sh $@ -s "DONT_USE=$(DONT_USE)" -s "SYNTH_EFFORT=$(SYNTH_EFFORT)" \
+	@$(ROOT)/scripts/stamp.sh $@ -s "DONT_USE=$(DONT_USE)" -s "SYNTH_EFFORT=$(SYNTH_EFFORT)" -s "SYNTH_AIM=$(SYNTH_AIM)" \
 	  -s "VT_TAGS=$(VT_TAGS)" $(TOP_RTL) $(TOP_SDC_ALL) $(ROOT)/tools/synth.tcl $(FIT_VIEWS)
 
 $(TOP)/synth/rcf_top.v: $(TOP)/synth.inputs
