@@ -15,3 +15,10 @@ PNR_HOOK_REPAIR ?= $(ROOT)/tools/hooks/repair.tcl
 
 # Pictures
 VIEWER_RUN    = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
+
+# Simulation
+# SIM_CMD runs one four-state simulation; RCF_SIM is the same as a pattern
+# for the unit-test runners, which fill in the file list, top and seed.
+SIM_CMD      ?= poppy sim
+RCF_SIM      ?= poppy sim -f {filelist} --top {top} --seed {seed}
+export SIM_CMD RCF_SIM
