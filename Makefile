@@ -200,3 +200,55 @@ clean-flow:
 #######################################################################
 # Sign-off
 #######################################################################
+
+# Sign-off command's checks and the project's own checks
+SIGNOFF      ?= signoff
+SIGNOFF_JOBS ?= 4
+SIGNOFF_OUT  := $(BUILD)/signoff
+LEVELS       := rcf_fit rcf_top
+RUN_CHECK     = $(ROOT)/scripts/run_check.sh $(BUILD)/checks
+
+.PHONY: check checks-begin model-test bench mutants early own-checks unit-tests signoff-early-% signoff-bench-% signoff-mutants-%
+
+# The CI entry: every check below, then one closing count
+check: checks-begin
+	-@$(MAKE) --no-print-directory model-test
+	-@$(MAKE) --no-print-directory bench
+	-@$(MAKE) --no-print-directory place pictures
+	-@$(MAKE) --no-print-directory early
+	-@$(MAKE) --no-print-directory own-checks
+	-@$(MAKE) --no-print-directory mutants
+	@$(ROOT)/scripts/run_check.sh --summary $(BUILD)/checks
+
+checks-begin:
+	@rm -rf $(BUILD)/checks
+	@mkdir -p $(BUILD)/checks
+
+model-test:
+	@$(RUN_CHECK) model-test python3 -m pytest -q $(ROOT)/model
+
+bench: $(foreach level,$(LEVELS),signoff-bench-$(level))
+signoff-bench-%:
+	@$(RUN_CHECK) bench-$* $(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/$*.bench
+
+mutants: $(foreach level,$(LEVELS),signoff-mutants-$(level))
+signoff-mutants-%:
+	@$(RUN_CHECK) mutants-$* $(SIGNOFF) run signoff/$*.toml --only mutants -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/$*.mutants
+
+early: $(foreach level,$(LEVELS),signoff-early-$(level))
+signoff-early-%: $(BUILD)/%/place.odb
+	@$(RUN_CHECK) early-$* $(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place.def -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/$*.early
+
+own-checks: place
+	@$(RUN_CHECK) floorplan python3 $(ROOT)/scripts/check_floorplan.py
+	@$(RUN_CHECK) coef-latency python3 $(ROOT)/scripts/coef_latency.py $(TOP)/place.v $(FIT)/place.v
+	@$(RUN_CHECK) vt-share python3 $(ROOT)/scripts/vt_share.py $(FIT)/place.def $(TOP)/place.def
+	@$(RUN_CHECK) xcheck-reset env XCHECK_DIR=$(BUILD)/xcheck $(ROOT)/scripts/xcheck_reset.sh
+
+# Unit tests of single units, outside CI
+unit-tests:
+	@$(RUN_CHECK) unit-fit python3 $(ROOT)/tests/unit/fit/run.py
+	@$(RUN_CHECK) unit-solver python3 $(ROOT)/tests/unit/solver/run.py

@@ -347,6 +347,125 @@ bist   as func                             BIST select = 1
 At ``rcf_fit`` the BIST select is the port ``bist_sel``; at ``rcf_top`` it is
 the sequencer's BIST select register.
 
+Test
+----
+
+Every register but the reset synchronizers and the TAP is a mux-D scan flop
+(ASAP7 ``SDFHx1``, whose ``QN`` output inverts the chain). The flops are
+swapped in after the floorplan and stitched by location after global
+placement, with separate chains for each clock, so that no chain crosses
+between clocks.
+
+========  ======  ==========================  ===================================
+level     chains  ports                       flops per chain
+========  ======  ==========================  ===================================
+rcf_fit   32      ``scan_in[31:0]``           310 to 322 (10,292 flops)
+rcf_top   16      ``scan_in[143:128]``        425 to 436 on clk (15 chains), 86
+                                              on hclk (chain 143)
+========  ======  ==========================  ===================================
+
+No chain holds more than 700 flops. Partition ``p``'s chains go straight to
+the top's ports ``32p`` to ``32p + 31``. Memory BIST runs March C- on all 42
+macros at ``clk``, as described above.
+
+Floorplan
+---------
+
+The partition's core is sized from its synthesized netlist with the scan
+flops already in place, at 62% utilization and a width of 1.2 times its
+height. The nine banks and the captured macro stand flush with the north and
+south core edges in pairs whose pins face a shared 10.8 um channel. The
+window logic lies between the two macro rows and the lanes between the window
+and the east edge, where every signal pin sits. ``clk`` and the ``coef_``
+pins take the north end of that edge, which faces the die centre in
+``u_fit0``. Signals route on M2 to M6.
+
+The top is a 3:2 rectangle. The four partitions stand against the west and
+east die edges, two on each side, and the spine between them holds the top's
+logic with the two table macros at its centre.
+
+========  ==========  ===========  =============================================
+instance  place       orientation  tile rows
+========  ==========  ===========  =============================================
+u_fit0    south-west  R0           0 to 31
+u_fit1    north-west  MX           32 to 63
+u_fit2    south-east  MY           64 to 95
+u_fit3    north-east  R180         96 to 127
+========  ==========  ===========  =============================================
+
+The north and south partitions of each side are 10.9 um apart, and the
+ingest bus (west) and the results bus (east) run in these channels to the
+spine. Every gap that holds no logic is at most 12 um. AHB, TAP, scan, clock
+and reset pins sit on the south edge of the spine. The top routes signals to
+M7.
+
+The partition's power grid has M1 and M2 rails and M5 and M6 straps at a
+10.8 um pitch, twice the kit's, which leaves a free M5 and M6 track pair
+between straps over the lanes for the straps that the IR-drop ECO will add.
+The partition's M6 straps are its power pins. The top has M7 straps over the
+whole die joined to the partitions' M6 pins, and M8 and M9 straps up to a
+VDD/VSS bump array at a 50 um pitch in a checkerboard (9 x 6 bumps). Static
+drop at 1.25 times virus power must stay within 3% per rail; drop is linear
+in the load, so that is 2.4% at virus power, shared as 0.8% in a partition
+and 1.6% at the top. Each SRAM counts at 3 mW.
+
+Sizes and margins
+-----------------
+
+The figures below come from the synthesis and placement runs of the commit
+that runs/runs.rst names.
+
+==========================  ================  ================
+figure                      rcf_fit           rcf_top (own)
+==========================  ================  ================
+cells after synthesis       73,416            28,135
+registers                   10,292            6,685
+core at the floorplan       173.2 x 144.2 um  453.9 x 301.9 um
+die                         175.4 x 146.5 um  456.1 x 304.0 um
+utilization at floorplan    62.6%             n/a
+==========================  ================  ================
+
+A lane synthesizes to about 28,500 cells, so the partition comes to 73,416
+cells with ``LANES = 2`` and would come to about 44,500 with one lane. Two
+lanes are therefore built, 1,600 cells below the planned 75,000. The top's
+own logic is 28,135 cells, 20% below the plan's estimate of 35,000: the
+solver takes about 16,600 cells, and control, crossings, the broadcast and
+the write buses the rest. Nothing was added or removed to meet either
+estimate.
+
+The top's width is two partitions and the spine, 2 x 175.4 + 105.3 =
+456.1 um, and its height two partitions and the channel, 2 x 146.5 + 10.9 =
+304.0 um, which is 3:2.
+
+Synthesis aims at 92% of the clock period, because the placed wires of the
+top took about 60 ps more than the synthesis estimate. A partition's port
+budgets leave 60% of the period (444 ps) to the top, because every partition
+input goes straight into a register and every output comes straight from one.
+
+Targets
+-------
+
+These targets are the specification's. The sign-off command checks timing,
+power and layout; the project's own scripts check the rest.
+
+=============================================  ==================  ==============================
+target                                         limit               checked by
+=============================================  ==================  ==============================
+SLVT cells, per level and overall              at most 32%         ``scripts/vt_share.py``
+clock insertion delay over all levels          at most 650 ps      own flat timing
+clock skew over all registers of all levels    at most 120 ps      own flat timing
+static IR drop per rail, partition             at most 0.8%        sign-off
+static IR drop per rail, top                   at most 1.6%        sign-off
+table read to every lane register              at most 5 cycles    ``scripts/coef_latency.py``
+tile load, workload                            3,200 cycles        bench goal
+longest iteration, workload                    2,300 cycles        bench goal
+tile, workload                                 12,400 cycles       bench goal
+scan chain length                              700 flops           ``scripts/check_floorplan.py``
+=============================================  ==================  ==============================
+
+The RTL is not frozen yet. The clock trees, routing, GDS and the whole
+sign-off run are the next stage of the implementation.
+
 Control details
 ---------------
 

@@ -128,9 +128,10 @@ names = ["ahb_hburst", "ahb_hprot"]
 reason = "the AHB-Lite slave takes each beat alone and ignores the protection bits"
 
 # Power
-# Each rail is fed at its own bumps, 8 x 5 at a 50 um pitch in a checkerboard,
-# on the nearest M9 strap of its net.
+# Each rail is fed at its own bumps, 9 x 6 at a 50 um pitch in a checkerboard,
+# on the nearest M9 strap of its net, as the top floorplan writes them to
+# build/rcf_top/power_sources.toml.
 [power]
 workload = "test=virus"
-sources.VDD = [["M9", 47.416, 47.015], ["M9", 147.416, 47.015], ["M9", 247.416, 47.015], ["M9", 347.416, 47.015], ["M9", 97.416, 97.015], ["M9", 197.416, 97.015], ["M9", 297.416, 97.015], ["M9", 397.416, 97.015], ["M9", 47.416, 147.015], ["M9", 147.416, 147.015], ["M9", 247.416, 147.015], ["M9", 347.416, 147.015], ["M9", 97.416, 197.015], ["M9", 197.416, 197.015], ["M9", 297.416, 197.015], ["M9", 397.416, 197.015], ["M9", 47.416, 247.015], ["M9", 147.416, 247.015], ["M9", 247.416, 247.015], ["M9", 347.416, 247.015]]
-sources.VSS = [["M9", 94.216, 47.015], ["M9", 194.216, 47.015], ["M9", 294.216, 47.015], ["M9", 394.216, 47.015], ["M9", 44.216, 97.015], ["M9", 144.216, 97.015], ["M9", 244.216, 97.015], ["M9", 344.216, 97.015], ["M9", 94.216, 147.015], ["M9", 194.216, 147.015], ["M9", 294.216, 147.015], ["M9", 394.216, 147.015], ["M9", 44.216, 197.015], ["M9", 144.216, 197.015], ["M9", 244.216, 197.015], ["M9", 344.216, 197.015], ["M9", 94.216, 247.015], ["M9", 194.216, 247.015], ["M9", 294.216, 247.015], ["M9", 394.216, 247.015]]
+sources.VDD = [["M9", 29.922, 27.010], ["M9", 129.922, 27.010], ["M9", 229.922, 27.010], ["M9", 329.922, 27.010], ["M9", 429.922, 27.010], ["M9", 79.922, 77.010], ["M9", 179.922, 77.010], ["M9", 279.922, 77.010], ["M9", 379.922, 77.010], ["M9", 29.922, 127.010], ["M9", 129.922, 127.010], ["M9", 229.922, 127.010], ["M9", 329.922, 127.010], ["M9", 429.922, 127.010], ["M9", 79.922, 177.010], ["M9", 179.922, 177.010], ["M9", 279.922, 177.010], ["M9", 379.922, 177.010], ["M9", 29.922, 227.010], ["M9", 129.922, 227.010], ["M9", 229.922, 227.010], ["M9", 329.922, 227.010], ["M9", 429.922, 227.010], ["M9", 79.922, 277.010], ["M9", 179.922, 277.010], ["M9", 279.922, 277.010], ["M9", 379.922, 277.010]]
+sources.VSS = [["M9", 76.722, 27.010], ["M9", 176.722, 27.010], ["M9", 276.722, 27.010], ["M9", 376.722, 27.010], ["M9", 26.722, 77.010], ["M9", 126.722, 77.010], ["M9", 226.722, 77.010], ["M9", 326.722, 77.010], ["M9", 426.722, 77.010], ["M9", 76.722, 127.010], ["M9", 176.722, 127.010], ["M9", 276.722, 127.010], ["M9", 376.722, 127.010], ["M9", 26.722, 177.010], ["M9", 126.722, 177.010], ["M9", 226.722, 177.010], ["M9", 326.722, 177.010], ["M9", 426.722, 177.010], ["M9", 76.722, 227.010], ["M9", 176.722, 227.010], ["M9", 276.722, 227.010], ["M9", 376.722, 227.010], ["M9", 26.722, 277.010], ["M9", 126.722, 277.010], ["M9", 226.722, 277.010], ["M9", 326.722, 277.010], ["M9", 426.722, 277.010]]
