@@ -22,8 +22,8 @@ the top:
 =======  ===================  ======================  ========
 level    all modules          control logic           verdict
 =======  ===================  ======================  ========
-rcf_fit  at least 26 of 30    at least 14 of 20       PASS
-rcf_top  22 of 30 (73%)       14 of 20                FAIL
+rcf_fit  28 of 30 (93%)       17 of 20 (85%)          PASS
+rcf_top  22 of 30 (73%)       14 of 20 (70%)          FAIL
 =======  ===================  ======================  ========
 
 The top's survivors include the TAP's Pause-DR and Exit2-DR transitions,
