@@ -1,0 +1,12 @@
+Dervock-RCF documents
+=====================
+
+.. toctree::
+   :maxdepth: 1
+
+   specification
+   interface
+   solver
+   model
+   integration
+   design_review
