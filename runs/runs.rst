@@ -12,6 +12,7 @@ stage's congestion estimate. Area is the die.
    :header-rows: 1
 
    * - run
+     - commit
      - level
      - stage reached
      - WNS (ps)
@@ -22,6 +23,7 @@ stage's congestion estimate. Area is the die.
      - area (um2)
      - record
    * - 1
+     - ce21670
      - rcf_fit
      - placement
      - +2.1
@@ -32,6 +34,7 @@ stage's congestion estimate. Area is the die.
      - 24,010
      - :doc:`001_first_placement`
    * - 1
+     - ce21670
      - rcf_top
      - placement
      - -36.8
@@ -42,6 +45,7 @@ stage's congestion estimate. Area is the die.
      - 129,933
      - :doc:`001_first_placement`
    * - 2
+     - ce21670 [#]_
      - rcf_top
      - placement
      - -49.1
@@ -52,6 +56,7 @@ stage's congestion estimate. Area is the die.
      - 129,933
      - :doc:`002_ingest_configuration_copy`
    * - 3
+     - afaed3e [#]_
      - rcf_top
      - placement
      - +15.9
@@ -62,6 +67,7 @@ stage's congestion estimate. Area is the die.
      - 129,933
      - :doc:`002_ingest_configuration_copy`
    * - 4
+     - 74e0e47
      - rcf_fit
      - placement
      - +13.4
@@ -72,6 +78,7 @@ stage's congestion estimate. Area is the die.
      - 25,237
      - :doc:`003_partition_utilization`
    * - 5
+     - 814dab2
      - rcf_top
      - placement
      - -62.1
@@ -82,6 +89,7 @@ stage's congestion estimate. Area is the die.
      - 136,191
      - :doc:`005_synthesis_aim`
    * - 6
+     - 6de1a6d
      - rcf_fit
      - placement
      - +12.3
@@ -92,6 +100,7 @@ stage's congestion estimate. Area is the die.
      - 25,704
      - :doc:`005_synthesis_aim`
    * - 6
+     - 6de1a6d
      - rcf_top
      - placement
      - +9.1
@@ -101,6 +110,11 @@ stage's congestion estimate. Area is the die.
      - not routed
      - 138,657
      - :doc:`005_synthesis_aim`
+
+The commit is the one whose files the run used.
+
+.. [#] With the func-mode timing report of 74e0e47.
+.. [#] With the func-mode timing report of 74e0e47.
 
 Run 6 is the one that the README and the specification quote. The chain
 change of record 004 decided a sign-off constraint check and did not move

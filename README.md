@@ -20,7 +20,7 @@ is listed in `signoff/pending`.
 
 ## Targets and results
 
-Figures from run 6 (`runs/runs.rst`) and the bench of the same commit.
+Figures from run 6 of `runs/runs.rst` (commit 6de1a6d) and the bench run of the same RTL.
 
 | target | limit | rcf_fit | rcf_top | source |
 |---|---|---|---|---|
