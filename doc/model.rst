@@ -171,7 +171,19 @@ case                b          s         g         o         residual     flags
 ``nan_start``       0.150054   59.9783   0.949783  -3.98812  18065.6      sat
 ``config_a``        -0.120544  149.968   1.05006   6.00944   17940.3
 ``config_b``        -0.107771  149.174   1.03723   6.73437   133349
+``seed_round``      8.36e-6    99.9787   32.4840   2.04066   74600.1      sat
+``huge_damping``    0          100       1         1.36e-32  2.92597e8    pivot s
+``inf_damping``     0          100       1         0         2.92597e8
 ==================  =========  ========  ========  ========  ===========  ==================
+
+Three more cases hold the solver's arithmetic to the model where the bench
+would otherwise not reach it. ``seed_round`` is ``gain_beyond`` with a
+``b`` floor chosen so that the reciprocal square root of the ``b`` pivot
+depends on the lowest bit of its seed interpolation. ``huge_damping`` sets
+``LAMBDA`` to 1.5 x 2^112, so that a damped diagonal reaches the top binade
+of FP32, with a NaN ``s`` floor. ``inf_damping`` sets ``LAMBDA`` to
+infinity, which must leave the start values unchanged. The generator
+(``tests/cases/make_cases.py``) writes all three.
 
 In ``width_beyond`` the width alternates. An iteration at step 255 fits
 ``s`` near 309, the next one clamps it to 255.0 with a zero step, and the

@@ -48,13 +48,15 @@ module rcf_tb;
   localparam int LOAD_LIMIT       = 3200;
   localparam int ITERATION_LIMIT  = 2300;
   localparam int TILE_LIMIT       = 12400;
+  localparam int SWEEP_MIN_CYCLES = 32 * 64;
+  localparam int SOLVE_RESET_CYCLES = 60;
   localparam int AHB_WAIT_LIMIT   = 10;
   localparam real RESET_CORE_NS   = 16.0;
   localparam real RESET_AHB_NS    = 16.0;
   localparam real RESET_TAP_NS    = 40.0;
 
   // Bench sizes
-  localparam int SLOTS       = 4;
+  localparam int SLOTS       = 5;
   localparam int TABLE_LINES = 256 * 13 + 1;
   localparam int RECORDS     = 32;
   localparam int OPS         = 32;
@@ -903,6 +905,31 @@ module rcf_tb;
     tap_move(1'b0);
   endtask
 
+  // Shift the instruction (ir = 1) or a data register from Run-Test/Idle,
+  // leaving Shift through Exit1 into Pause after pause_after bits and
+  // resuming from Exit2, then return to Run-Test/Idle
+  task automatic tap_shift_paused(input bit ir, input int length, input logic [63:0] data_in,
+                                  output logic [63:0] data_out, input int pause_after);
+    logic out_bit;
+    data_out = 64'd0;
+    tap_move(1'b1);
+    if (ir)
+      tap_move(1'b1);
+    tap_move(1'b0);
+    tap_move(1'b0);
+    for (int i = 0; i < length; i++) begin
+      tap_step(i == length - 1 || i == pause_after - 1, data_in[i], out_bit);
+      data_out[i] = out_bit;
+      if (i == pause_after - 1 && i != length - 1) begin
+        repeat (3) tap_move(1'b0);
+        tap_move(1'b1);
+        tap_move(1'b0);
+      end
+    end
+    tap_move(1'b1);
+    tap_move(1'b0);
+  endtask
+
   task automatic tap_check_idcode(input string when);
     logic [63:0] data_out;
     tap_shift_dr(32, 64'd0, data_out, 64);
@@ -1170,8 +1197,9 @@ module rcf_tb;
       fail($sformatf("TILE_CYCLES %0d against %0d at the ports", tile_register, tile_port));
     if (load_port > longint'(LOAD_LIMIT))
       fail($sformatf("load took %0d cycles, limit %0d", load_port, LOAD_LIMIT));
-    if (iteration_register > ITERATION_LIMIT || iteration_register == 0)
-      fail($sformatf("longest iteration took %0d cycles, limit %0d", iteration_register, ITERATION_LIMIT));
+    if (iteration_register > ITERATION_LIMIT || iteration_register < SWEEP_MIN_CYCLES)
+      fail($sformatf("longest iteration took %0d cycles, expected %0d to %0d", iteration_register,
+                     SWEEP_MIN_CYCLES, ITERATION_LIMIT));
     if (tile_port > longint'(TILE_LIMIT))
       fail($sformatf("tile took %0d cycles, limit %0d", tile_port, TILE_LIMIT));
     if (4 * longint'(iteration_register) > tile_port)
@@ -1443,6 +1471,21 @@ module rcf_tb;
     pulse_trst();
     tap_move(1'b0);
     tap_check_idcode("after trst_n");
+
+    // Pause in Pause-IR and Pause-DR and resume shifting after Exit2
+    tap_shift_paused(1'b1, 4, 64'h1, data_out, 2);
+    check_equal("IR capture across Pause-IR", data_out[31:0], 32'h1);
+    tap_shift_paused(1'b0, 32, 64'h0, data_out, 13);
+    check_equal("IDCODE across Pause-DR", data_out[31:0], IDCODE_VALUE);
+    tap_shift_paused(1'b1, 4, 64'hF, data_out, 1);
+    check_equal("IR capture across Pause-IR before BYPASS", data_out[31:0], 32'h1);
+    tap_shift_paused(1'b0, 17, 64'h1_A5C3, data_out, 7);
+    check_equal("BYPASS output across Pause-DR", data_out[31:0], {15'd0, 16'hA5C3, 1'b0});
+    tap_shift_paused(1'b1, 4, 64'h8, data_out, 3);
+    tap_shift_paused(1'b0, 8, 64'h0, data_out, 4);
+    check_equal("MBIST capture across Pause-DR", data_out[31:0], 32'h0);
+    tap_reset_by_tms();
+    tap_check_idcode("after the paused shifts");
     note("TAP checked");
 
     // Run BIST while idle and offer a tile once it runs
@@ -1543,13 +1586,43 @@ module rcf_tb;
     join
   endtask
 
+  // Write PARAM_B offset_ns after rst_n falls, or before it when negative.
+  // From -8 ns the write is still waiting when the reset arrives, so it ends
+  // with ERROR, and the reset leaves the register at its reset value.
+  task automatic write_across_core_reset(input real offset_ns, input logic [31:0] value);
+    logic resp;
+    @(posedge clk);
+    #(DRIVE_SKEW_NS);
+    fork
+      begin
+        if (offset_ns > 0.0)
+          #(offset_ns);
+        ahb_write(REG_PARAM_B, value, resp);
+        if (resp !== 1'b1)
+          fail($sformatf("write %0.1f ns from the core reset got response %b", offset_ns, resp));
+      end
+      begin
+        if (offset_ns < 0.0)
+          #(-offset_ns);
+        pulse_core_reset(RESET_CORE_NS);
+      end
+    join
+    repeat (40) @(posedge hclk);
+    reg_check(REG_PARAM_B, 32'd0);
+  endtask
+
   task automatic run_reset_core();
     logic [31:0] data;
     logic resp;
     load_case(0, "random1");
+    ahb_wait_check = 1'b0;
+
+    // Meet the core reset in every phase of the slave
+    for (int step = 0; step < 9; step++)
+      write_across_core_reset(-8.0 + 2.3 * step, 32'h3F80_0000 + 32'(step));
+    note("writes across the core reset checked");
     write_table();
     write_config(0);
-    ahb_wait_check = 1'b0;
 
     // Reset the core during a load with a write waiting
     fork
@@ -1613,6 +1686,23 @@ module rcf_tb;
     if (rec_count != 0)
       fail("record reappeared after the core reset");
     reg_check(REG_PARAM_G, FP32_ONE);
+    check_counts(0, 0);
+    reg_check(REG_STATUS, 32'd0);
+
+    // Reset the core in the tile's last solve, after its fourth sweep
+    mark_table_pending();
+    write_table();
+    write_config(0);
+    send_full(0);
+    wait (ingest_ready === 1'b0);
+    wait (ingest_ready === 1'b1);
+    repeat (SOLVE_RESET_CYCLES) @(posedge clk);
+    #(DRIVE_SKEW_NS);
+    note("core reset in the last solve");
+    pulse_core_reset(RESET_CORE_NS);
+    repeat (400) @(posedge clk);
+    if (rec_count != 0)
+      fail("record of a tile reset in its last solve appeared");
     check_counts(0, 0);
     reg_check(REG_STATUS, 32'd0);
 
@@ -1852,12 +1942,15 @@ module rcf_tb;
     real lane_limit;
     load_case(0, "gain_beyond");
     load_case(1, "nan_start");
+    load_case(2, "seed_round");
+    load_case(3, "huge_damping");
+    load_case(4, "inf_damping");
     write_table();
     write_config(0);
     fork
       begin
-        send_full(0);
-        send_full(1);
+        for (int slot = 0; slot < 5; slot++)
+          send_full(slot);
       end
       begin
         wait_started(1);
@@ -1871,9 +1964,15 @@ module rcf_tb;
         #(RESET_AHB_NS);
         release_ahb_reset();
         check_config(1);
+        wait_started(2);
+        write_config(2);
+        wait_started(3);
+        write_config(3);
+        wait_started(4);
+        write_config(4);
       end
     join
-    wait_records(2, 2 * TILE_LIMIT);
+    wait_records(5, 2 * TILE_LIMIT);
 
     // Check the gain beyond the lanes' range
     lane_limit = 131071.0 / 4096.0;
@@ -1886,7 +1985,19 @@ module rcf_tb;
     // Check the NaN start
     check_flag(1, FLAG_SATURATED, "saturation");
     check_finite(1);
-    check_counts(2, 0);
+
+    // Check the damping beyond 2^112 with a NaN floor of s
+    check_flag(3, FLAG_PIVOT_S, "pivot s");
+    check_finite(3);
+
+    // Check that infinite damping leaves the start values unchanged
+    check_finite(4);
+    if (fp32_to_real(rec_beat0[4][31:0]) != lane_value(config_mem[4 * 9], 4096.0)
+        || fp32_to_real(rec_beat0[4][63:32]) != table_step(config_mem[4 * 9 + 1])
+        || fp32_to_real(rec_beat0[4][95:64]) != lane_value(config_mem[4 * 9 + 2], 4096.0)
+        || fp32_to_real(rec_beat0[4][127:96]) != lane_value(config_mem[4 * 9 + 3], 256.0))
+      fail($sformatf("inf_damping moved from its start values: %h", rec_beat0[4]));
+    check_counts(5, 0);
   endtask
 
   // Main

@@ -10,6 +10,7 @@ HERE = Path(__file__).resolve().parent
 sys.path.insert(0, str(HERE.parent.parent / 'model'))
 
 import formats  # noqa: E402
+import fp32  # noqa: E402
 import kernel_table  # noqa: E402
 import rcf_model  # noqa: E402
 import stream  # noqa: E402
@@ -21,6 +22,11 @@ LAMBDA = 2.0 ** -7
 EPS = 2.0 ** -10
 LANE_GAIN_MAX = 131071 / 4096
 NAN = 0x7FC00000
+
+# 1.5 * 2**112, so that C16384 * LAM1 is 1.5 * 2**126, one binade below the top
+HUGE_LAMBDA = 0x77C00000
+INFINITY = 0x7F800000
+SEED_SEARCH_LIMIT = 1 << 20
 
 
 def bits(values):
@@ -56,6 +62,73 @@ def random_truth(rng):
             float(rng.uniform(0.7, 1.3)), float(rng.uniform(-12.0, 12.0)))
 
 
+def rsqrt_seed_low(x):
+    # Lose the lowest bit of SLOPE * STEP[10:6], as a multiplier split at STEP bit 6 could
+    steps = fp32.rsqrt_steps(x)
+    slope = steps['slope']
+    step = steps['step']
+    product = slope * step
+    if slope & 1 and step & 0x40:
+        product -= 64
+    seed = ((steps['base'] << 11) - product) >> 11
+    root = (steps['operand'] * seed) >> 13
+    error = (root * seed - (1 << 46)) >> 16
+    refined = ((seed << 31) + seed * ~error) >> 19
+    biased = (380 - fp32.exponent_of(x)) >> 1
+    if refined >= 1 << 30:
+        significand = (refined + (1 << 6)) >> 7
+        biased += 1
+    else:
+        significand = (refined + (1 << 5)) >> 6
+    if significand >= 1 << 24:
+        significand >>= 1
+        biased += 1
+    return fp32.pack(0, biased, significand & 0x7FFFFF)
+
+
+def record_with_seed_low(beats, config_words, table):
+    exact = fp32.rsqrt
+
+    def lowered(x):
+        x = fp32.flush(x)
+        if fp32.sign_of(x) or fp32.exponent_of(x) in (0, 255):
+            return exact(x)
+        return rsqrt_seed_low(x)
+
+    # Swap the model's reciprocal square root only while this tile runs
+    fp32.rsqrt = lowered
+    try:
+        return rcf_model.run_tile(beats, config_words, table)[0]
+    finally:
+        fp32.rsqrt = exact
+
+
+def seed_config(base):
+    # Raise EPS_B until the b pivot needs the exact seed interpolation. The
+    # tile keeps b at lane value 0, so the record's b is the last step itself
+    # and a one-ulp change of R0 shows in it.
+    def choose(beats, table):
+        _, history = rcf_model.run_tile(beats, base, table)
+        last = history[-1]
+        g_w = last['prep']['g_w']
+        t_bb = fp32.int_to_fp32_scaled(last['totals'][0], 16)
+        lam1 = fp32.add(base[4], fp32.ONE)
+        damped = fp32.mul(fp32.mul(fp32.mul(g_w, g_w), t_bb), lam1)
+        for offset in range(1, SEED_SEARCH_LIMIT):
+            pivot = damped + offset
+            if rsqrt_seed_low(pivot) == fp32.rsqrt(pivot):
+                continue
+            floor = fp32.from_float(fp32.to_float(pivot) - fp32.to_float(damped))
+            config_words = list(base)
+            config_words[5] = floor
+            record, _ = rcf_model.run_tile(beats, config_words, table)
+            if record != record_with_seed_low(beats, config_words, table):
+                print(f'seed_round: EPS_B {fp32.to_float(floor):.9g}, b pivot {pivot:08X}', flush=True)
+                return config_words
+        raise SystemExit('seed_round: no EPS_B found')
+    return choose
+
+
 def build_cases():
     # Yield (name, tile, configs, truth) with a fixed seed per case
     rng = np.random.default_rng(1001)
@@ -89,7 +162,12 @@ def build_cases():
     rng = np.random.default_rng(3005)
     truth = (0.0, 100.0, LANE_GAIN_MAX + 0.5, 2.0)
     tile = layout_tile(rng, truth, 0.5, low=1, high=7)
-    yield 'gain_beyond', tile, config(s=100.0, g=32.0), truth
+    gain_config = config(s=100.0, g=32.0)
+    configs = {'gain_beyond': gain_config,
+               'seed_round': seed_config(gain_config),
+               'huge_damping': config(s=100.0, lam=HUGE_LAMBDA, eps=(EPS, NAN, EPS, EPS)),
+               'inf_damping': config(s=100.0, lam=INFINITY)}
+    yield 'gain', tile, configs, truth
 
     rng = np.random.default_rng(3006)
     truth = (0.15, 60.0, 0.95, -4.0)
@@ -137,7 +215,10 @@ def main():
         # Run every configuration on the full table, then keep the rows read
         results = {}
         steps = set()
-        for case_name, config_words in configs.items():
+        for case_name, config_words in list(configs.items()):
+            if callable(config_words):
+                config_words = config_words(beats, table)
+                configs[case_name] = config_words
             print(f'{case_name}: running the model', flush=True)
             results[case_name] = rcf_model.run_tile(beats, config_words, table)
             steps.update(entry['step'] for entry in results[case_name][1])
