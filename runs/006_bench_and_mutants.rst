@@ -35,3 +35,28 @@ listed in ``signoff/pending``. The top run took 938 s and the partition run
 217 s with 6 cores.
 
 The same bench passes in the four-state simulator in every run.
+
+Better tests
+------------
+
+The bench then gained shifts that stop in Pause-IR and Pause-DR, three cases
+that reach the solver's seed interpolation, the top binade of FP32 and an
+infinite damping, a core reset in a tile's last solve, AHB writes that meet a
+core reset at offsets from -8 to +10.4 ns, and a lower bound on
+``ITER_CYCLES``. Two mutation runs on that bench gave the same figures:
+
+=======  ===================  ======================  ========
+level    all modules          control logic           verdict
+=======  ===================  ======================  ========
+rcf_top  25 of 30 (83%)       15 of 20 (75%)          FAIL
+=======  ===================  ======================  ========
+
+The five survivors change no port value under stimulus that the
+specification allows: partition 1's ``acc_valid``, which the top does not
+use because the four partitions run in lockstep; partition 0's BIST engine
+ending early on good memories, which the other engines' end hides; a sweep
+that starts four cycles earlier, still after the coefficients have arrived,
+which moves only the cycle counters; the AHB request toggle cleared one
+cycle later, well inside the 16 ns minimum core reset; and the lane clock
+gate held open. The item stays open in ``signoff/pending``. The bench's runs
+take 12.8 s together.
