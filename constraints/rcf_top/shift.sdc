@@ -1,7 +1,8 @@
 # Top scan shift mode
 
-# The tester drives clk and hclk from one source in phase, and the chains mix
-# core and AHB registers, so the two are timed together here.
+# Each chain holds the registers of one clock, so clk and hclk stay
+# unrelated in shift mode as well, and their crossings keep the bounds of
+# the functional mode.
 set clk_period 10000
 set hclk_period 10000
 source [file join [file dirname [info script]] clocks.sdc]
@@ -12,4 +13,5 @@ set_case_analysis 1 [get_ports test_mode]
 
 source [file join [file dirname [info script]] interface.sdc]
 source [file join [file dirname [info script]] tap.sdc]
+source [file join [file dirname [info script]] crossings.sdc]
 source [file join [file dirname [info script]] resets.sdc]
