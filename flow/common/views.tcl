@@ -3,7 +3,8 @@
 source [file join $::env(FLOW_ROOT) common kit.tcl]
 
 set corner [flow_setting VIEW_CORNER]
-set view_dir [file join $level_dir views]
+set stage [flow_setting VIEW_STAGE place]
+set view_dir [flow_setting VIEW_DIR [file join $level_dir views]]
 file mkdir $view_dir
 
 # Drop driving cells from the constraints
@@ -16,14 +17,23 @@ proc set_driving_cell {args} {
   incr ::dropped_driving_cells
 }
 
-read_db [file join $level_dir place.odb]
+read_db [file join $level_dir $stage.odb]
 read_kit_libs $corner
+# A routed stage has its tree, which the budgets then follow
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+}
 read_sdc [flow_setting SDC_FILE]
 rename set_driving_cell {}
 rename kept_set_driving_cell set_driving_cell
 puts "views: $dropped_driving_cells set_driving_cell commands left out"
 set_kit_parasitics
-estimate_parasitics -placement
+if {$stage eq "place"} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -for_timing -ext_model_file [flow_setting RCX_RULES]
+}
 
 # Write the views of this corner
 if {$corner eq "slow"} {

@@ -1,0 +1,53 @@
+# Top-level clock tree
+
+source [file join $::env(FLOW_ROOT) common kit.tcl]
+source [file join $::env(FLOW_ROOT) common reports.tcl]
+source [file join $::env(FLOW_ROOT) common corners.tcl]
+source [file join $::env(FLOW_ROOT) rcf_top setup.tcl]
+
+set corners {slow fast}
+load_stage_corners place $corners
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Build the tree from the south pin
+# The partitions' views carry the insertion of their own trees, and the
+# spine's registers are balanced to it.
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_cluster_size 24
+set clock_cluster_diameter 30
+set clock_buffer_distance 60
+set clock_max_skew 30
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  -distance_between_buffers $clock_buffer_distance -max_skew $clock_max_skew -apply_ndr root_only
+report_cts -out_file [file join $report_dir cts_tree.rpt]
+
+# Time against the tree
+constrain_propagated
+estimate_parasitics -placement
+
+# Balance hclk to clk
+# The tester drives clk and hclk in phase in shift mode. A short hclk tree
+# would miss hold there by the difference of the two insertions wherever
+# paths between the two clocks are timed.
+balance_clock_root hclk clk slow BUFx4_ASAP7_75t_R
+
+# Buffer the bare ports
+buffer_bare_ports BUFx2_ASAP7_75t_R
+
+# Repair setup and hold at both corners
+set hold_margin 10
+repair_design
+repair_timing_by_mode 0 $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+save_stage cts
+write_timing_report cts
+write_stage_report cts
+write_corner_report cts $corners clk
+write_macro_arrivals cts $corners clk
+write_clock_paths cts
+write_corner_paths cts $corners
