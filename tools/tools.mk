@@ -22,3 +22,8 @@ VIEWER_RUN    = QT_QPA_PLATFORM=offscreen $(VIEWER) -no_init -no_splash -exit
 SIM_CMD      ?= poppy sim
 RCF_SIM      ?= poppy sim -f {filelist} --top {top} --seed {seed}
 export SIM_CMD RCF_SIM
+
+# Routing
+# hooks/route.tcl holds the router's own commands and is sourced after
+# detailed routing. Set it empty to run without it.
+PNR_HOOK_ROUTE ?= $(ROOT)/tools/hooks/route.tcl
