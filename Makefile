@@ -7,7 +7,7 @@ PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
 include $(ROOT)/tools/tools.mk
 
-.PHONY: all fit top place pictures clean-flow FORCE
+.PHONY: all fit top place route gds pictures clean-flow FORCE
 all: fit top
 
 FORCE:
@@ -35,6 +35,7 @@ SRAM_NAMES   := fakeram7_256x32 fakeram_256x128
 SRAM_LEFS    := $(foreach m,$(SRAM_NAMES),$(LEF_DIR)/$(m).lef)
 SRAM_LIBS    := $(foreach m,$(SRAM_NAMES),$(LIB_DIR)/$(m).lib)
 RC_TCL       := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES    := $(PLATFORM_DIR)/rcx_patterns.rules
 TRACKS_TCL   := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # Cells kept out
@@ -47,6 +48,7 @@ FIT_RTL      ?= $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rt
 TOP_RTL      ?= $(sort $(wildcard $(ROOT)/rtl/common/*.sv) $(wildcard $(ROOT)/rtl/top/*.sv))
 FIT_SDC      ?= $(ROOT)/constraints/rcf_fit/flow.sdc
 TOP_SDC      ?= $(ROOT)/constraints/rcf_top/flow.sdc
+TOP_SHIFT_SDC ?= $(ROOT)/constraints/rcf_top/shift.sdc
 
 # The flow SDC sources its neighbours, which count as inputs too
 FIT_SDC_ALL   = $(sort $(FIT_SDC) $(wildcard $(dir $(FIT_SDC))*.sdc))
@@ -65,8 +67,8 @@ PLACE_TCL     = kit reports scan placement
 FLOW_SETTINGS = -s "VT_TAGS=$(VT_TAGS)" -s "PNR_DONT_USE=$(PNR_DONT_USE)" -s "PNR=$(PNR)"
 PLACE_HOOKS   = $(PNR_HOOK_REPAIR)
 
-export PLATFORM_DIR TECH_LEF CELL_LEFS SRAM_LEFS SRAM_LIBS SLOW_LIBS FAST_LIBS TYPICAL_LIBS RC_TCL TRACKS_TCL
-export PNR_DONT_USE PNR_HOOK_REPAIR NUM_THREADS
+export PLATFORM_DIR TECH_LEF CELL_LEFS SRAM_LEFS SRAM_LIBS SLOW_LIBS FAST_LIBS TYPICAL_LIBS RC_TCL RCX_RULES TRACKS_TCL
+export VT_TAGS PNR_DONT_USE PNR_HOOK_REPAIR PNR_HOOK_ROUTE NUM_THREADS
 export FLOW_ROOT := $(ROOT)/flow
 
 # Stage runner: name, level folder, command
@@ -172,6 +174,117 @@ $(TOP)/place.odb: $(TOP)/place.inputs
 # Both levels placed
 place: place-fit place-top
 
+#######################################################################
+# Clock tree, routing and GDS
+#######################################################################
+
+CLOCK_TCL     = kit reports corners
+ROUTE_TCL     = kit reports corners routing
+GDS_SCRIPT   := $(ROOT)/flow/common/gds.py
+GDS_TECH     ?= $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS     ?= $(foreach vt,$(VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The kit has no GDS of its SRAMs, which keep their LEF pins and outline
+SRAM_GDS     ?= $(wildcard $(foreach m,$(SRAM_NAMES),$(PLATFORM_DIR)/gds/$(m).gds))
+PYTHON_EXE   ?= python3
+GDS_RUN       = $(PYTHON_EXE) $(GDS_SCRIPT)
+FIT_ROUTED_VIEWS := $(FIT)/routed_views/rcf_fit.lef \
+                    $(foreach corner,slow fast typical,$(FIT)/routed_views/rcf_fit_$(corner).lib)
+
+# Partition
+.PHONY: cts-fit route-fit gds-fit routed-views-fit
+cts-fit: $(FIT)/cts.odb
+route-fit: $(FIT)/route.odb
+gds-fit: $(FIT)/rcf_fit.gds
+routed-views-fit: $(FIT_ROUTED_VIEWS)
+
+$(FIT)/cts.inputs: $(FIT)/place.odb FORCE
+	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $< $(FIT_SDC_ALL) \
+	  $(call common_tcl,rcf_fit,$(CLOCK_TCL)) $(PLACE_HOOKS) $(ROOT)/flow/rcf_fit/clock.tcl
+
+$(FIT)/cts.odb: $(FIT)/cts.inputs
+	$(call run_stage,cts,$(FIT),env $(call pnr_env,rcf_fit,$(FIT),$(FIT_SDC)) \
+	  $(PNR_RUN) $(ROOT)/flow/rcf_fit/clock.tcl)
+
+$(FIT)/route.inputs: $(FIT)/cts.odb FORCE
+	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $< $(FIT_SDC_ALL) $(PLACE_HOOKS) $(PNR_HOOK_ROUTE) \
+	  $(call common_tcl,rcf_fit,$(ROUTE_TCL)) $(ROOT)/flow/rcf_fit/route.tcl
+
+$(FIT)/route.odb: $(FIT)/route.inputs
+	$(call run_stage,route,$(FIT),env $(call pnr_env,rcf_fit,$(FIT),$(FIT_SDC)) \
+	  $(PNR_RUN) $(ROOT)/flow/rcf_fit/route.tcl)
+
+$(FIT)/gds.inputs: $(FIT)/route.odb FORCE
+	@$(ROOT)/scripts/stamp.sh $@ $(FIT)/route.def $(GDS_SCRIPT) $(GDS_TECH) $(CELL_GDS) $(SRAM_GDS)
+
+$(FIT)/rcf_fit.gds: $(FIT)/gds.inputs
+	$(call run_stage,gds,$(FIT),$(GDS_RUN) --def $(FIT)/route.def --out $@ --tech $(GDS_TECH) \
+	  $(foreach f,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS),--lef $(f)) \
+	  $(foreach f,$(CELL_GDS) $(SRAM_GDS),--gds $(f)) --allow-empty 'fakeram.*')
+
+# Views of the routed partition, one session a corner, for the top's tree
+$(FIT)/routed_views.inputs: $(FIT)/route.odb FORCE
+	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $< $(FIT_SDC_ALL) \
+	  $(ROOT)/flow/common/kit.tcl $(ROOT)/flow/common/views.tcl
+
+$(FIT_ROUTED_VIEWS) &: $(FIT)/routed_views.inputs
+	$(call run_stage,routed_views_slow,$(FIT),env $(call pnr_env,rcf_fit,$(FIT),$(FIT_SDC)) \
+	  VIEW_CORNER=slow VIEW_STAGE=route VIEW_DIR=$(FIT)/routed_views $(PNR_RUN) $(ROOT)/flow/common/views.tcl)
+	$(call run_stage,routed_views_fast,$(FIT),env $(call pnr_env,rcf_fit,$(FIT),$(FIT_SDC)) \
+	  VIEW_CORNER=fast VIEW_STAGE=route VIEW_DIR=$(FIT)/routed_views $(PNR_RUN) $(ROOT)/flow/common/views.tcl)
+	$(call run_stage,routed_views_typical,$(FIT),env $(call pnr_env,rcf_fit,$(FIT),$(FIT_SDC)) \
+	  VIEW_CORNER=typical VIEW_STAGE=route VIEW_DIR=$(FIT)/routed_views $(PNR_RUN) $(ROOT)/flow/common/views.tcl)
+
+# Top level
+.PHONY: cts-top route-top gds-top
+cts-top: $(TOP)/cts.odb
+route-top: $(TOP)/route.odb
+gds-top: $(TOP)/rcf_top.gds
+
+$(TOP)/cts.inputs: $(TOP)/place.odb $(FIT_ROUTED_VIEWS) FORCE
+	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $< $(TOP_SDC_ALL) $(FIT_ROUTED_VIEWS) \
+	  $(call common_tcl,rcf_top,$(CLOCK_TCL)) $(PLACE_HOOKS) $(ROOT)/flow/rcf_top/clock.tcl
+
+$(TOP)/cts.odb: $(TOP)/cts.inputs
+	$(call run_stage,cts,$(TOP),env $(call pnr_env,rcf_top,$(TOP),$(TOP_SDC)) \
+	  BLOCK_DIR=$(FIT)/routed_views $(PNR_RUN) $(ROOT)/flow/rcf_top/clock.tcl)
+
+$(TOP)/route.inputs: $(TOP)/cts.odb FORCE
+	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $< $(TOP_SDC_ALL) $(FIT_ROUTED_VIEWS) $(PLACE_HOOKS) $(PNR_HOOK_ROUTE) \
+	  $(call common_tcl,rcf_top,$(ROUTE_TCL)) $(ROOT)/flow/rcf_top/route.tcl $(ROOT)/flow/rcf_top/shift_hold.tcl
+
+# Hold between clk and hclk is repaired last, with the shift constraints
+$(TOP)/route.odb: $(TOP)/route.inputs
+	$(call run_stage,route,$(TOP),env $(call pnr_env,rcf_top,$(TOP),$(TOP_SDC)) \
+	  BLOCK_DIR=$(FIT)/routed_views $(PNR_RUN) $(ROOT)/flow/rcf_top/route.tcl)
+	$(call run_stage,route_shift,$(TOP),env $(call pnr_env,rcf_top,$(TOP),$(TOP_SHIFT_SDC)) \
+	  BLOCK_DIR=$(FIT)/routed_views $(PNR_RUN) $(ROOT)/flow/rcf_top/shift_hold.tcl)
+
+# Flat timing of both routed levels
+.PHONY: flat-top
+flat-top: $(TOP)/reports/flat_clock.rpt
+
+$(TOP)/flat.inputs: $(TOP)/route.odb $(FIT)/route.odb FORCE
+	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $(TOP)/route.v $(TOP)/route.spef $(FIT)/route.v $(FIT)/route.spef \
+	  $(TOP_SDC_ALL) $(ROOT)/flow/common/kit.tcl $(ROOT)/flow/common/corners.tcl $(ROOT)/flow/rcf_top/flat.tcl
+
+$(TOP)/reports/flat_clock.rpt: $(TOP)/flat.inputs
+	$(call run_stage,flat,$(TOP),env $(call pnr_env,rcf_top,$(TOP),$(TOP_SDC)) \
+	  BLOCK_LEVEL_DIR=$(FIT) $(PNR_RUN) $(ROOT)/flow/rcf_top/flat.tcl)
+
+# The partition's GDS goes in whole, in place of its abstract
+$(TOP)/gds.inputs: $(TOP)/route.odb $(FIT)/rcf_fit.gds FORCE
+	@$(ROOT)/scripts/stamp.sh $@ $(TOP)/route.def $(FIT)/rcf_fit.gds $(GDS_SCRIPT) $(GDS_TECH) $(CELL_GDS) $(SRAM_GDS)
+
+$(TOP)/rcf_top.gds: $(TOP)/gds.inputs
+	$(call run_stage,gds,$(TOP),$(GDS_RUN) --def $(TOP)/route.def --out $@ --tech $(GDS_TECH) \
+	  $(foreach f,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(FIT)/routed_views/rcf_fit.lef,--lef $(f)) \
+	  $(foreach f,$(FIT)/rcf_fit.gds $(CELL_GDS) $(SRAM_GDS),--gds $(f)) --allow-empty 'fakeram.*')
+
+# Both levels routed and streamed out
+.PHONY: route gds
+route: route-fit route-top flat-top
+gds: gds-fit gds-top
+
 # Pictures of the placed levels
 .PHONY: picture-fit picture-top
 pictures: picture-fit picture-top
@@ -188,7 +301,9 @@ flow-summary:
 	  echo "== $$(basename $$level)"; \
 	  cat $$level/logs/*.time 2>/dev/null; \
 	  cat $$level/reports/synth_results.rpt $$level/reports/place_summary.rpt 2>/dev/null; \
+	  cat $$level/reports/cts_corners.rpt $$level/reports/route_corners.rpt 2>/dev/null; \
 	done
+	@cat $(TOP)/reports/flat_clock.rpt 2>/dev/null || true
 
 clean-flow:
 	rm -rf $(FIT) $(TOP)
@@ -229,7 +344,7 @@ model-test:
 
 bench: $(foreach level,$(LEVELS),signoff-bench-$(level))
 signoff-bench-%:
-	@$(RUN_CHECK) bench-$* $(SIGNOFF) run signoff/$*.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	@$(RUN_CHECK) bench-$* $(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/$*.bench
 
 mutants: $(foreach level,$(LEVELS),signoff-mutants-$(level))
