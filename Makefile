@@ -323,13 +323,13 @@ SIGNOFF_OUT  := $(BUILD)/signoff
 LEVELS       := rcf_fit rcf_top
 RUN_CHECK     = $(ROOT)/scripts/run_check.sh $(BUILD)/checks
 
-.PHONY: check checks-begin model-test bench mutants early own-checks unit-tests signoff-early-% signoff-bench-% signoff-mutants-%
+.PHONY: check checks-begin flow model-test bench mutants early own-checks unit-tests signoff-early-% signoff-bench-% signoff-mutants-%
 
 # The CI entry: every check below, then one closing count
 check: checks-begin
 	-@$(MAKE) --no-print-directory model-test
 	-@$(MAKE) --no-print-directory bench
-	-@$(MAKE) --no-print-directory place pictures
+	-@$(MAKE) --no-print-directory flow
 	-@$(MAKE) --no-print-directory early
 	-@$(MAKE) --no-print-directory own-checks
 	-@$(MAKE) --no-print-directory mutants
@@ -338,6 +338,10 @@ check: checks-begin
 checks-begin:
 	@rm -rf $(BUILD)/checks
 	@mkdir -p $(BUILD)/checks
+
+# The flow to GDS at both levels, with flat timing, as one check
+flow:
+	@$(RUN_CHECK) flow $(MAKE) --no-print-directory place route gds pictures
 
 model-test:
 	@$(RUN_CHECK) model-test python3 -m pytest -q $(ROOT)/model
