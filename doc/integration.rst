@@ -50,7 +50,8 @@ Physical integration
 The top is 456.1 x 304.0 um and routes signals up to M7. Power enters from a
 VDD/VSS bump array at a 50 um pitch on M9. The ingest pins sit on the west
 edge, the results pins on the east edge and everything else on the south edge
-of the spine. The hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC)
-are built once the layout has been routed, which is the next stage of the
-implementation; today ``make place`` delivers placed databases and the
-partition's abstract and timing views.
+of the spine. ``make gds`` builds the routed databases, netlists, extracted
+parasitics and GDS of both levels, and the partition's abstract and timing
+views from its routed layout. The top's own LEF and Liberty views are not
+built yet. The kit has no GDS for its SRAM macros, so the GDS holds them as
+outlines with their pins.

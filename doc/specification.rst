@@ -463,8 +463,9 @@ tile, workload                                 12,400 cycles       bench goal
 scan chain length                              700 flops           ``scripts/check_floorplan.py``
 =============================================  ==================  ==============================
 
-The RTL is not frozen yet. The clock trees, routing, GDS and the whole
-sign-off run are the next stage of the implementation.
+The RTL is not frozen yet. Both levels are routed and merged to GDS
+(runs/007_clock_tree_and_routing.rst). The whole sign-off run is the next
+stage of the implementation.
 
 Control details
 ---------------

@@ -2,11 +2,12 @@ Runs
 ====
 
 Each row is one run of the flow that decided something. Slack is setup slack
-in func mode at the slow corner with ideal clocks, 5% derates and the
-specification's uncertainty, as the placement report gives it. Hold, routing
-overflow from a real global route and DRC come with the clock-tree and routing
-stages, which no run has reached yet; the overflow column is the placement
-stage's congestion estimate. Area is the die.
+in func mode at the slow corner with 5% derates and the specification's
+uncertainty: with ideal clocks up to placement (runs 1 to 6), with propagated
+clocks and extracted wires once routed (run 7). Hold is the worst hold slack
+over the slow and fast corners. Up to run 6 the overflow column is the
+placement stage's congestion estimate; run 7 gives the global router's
+overflow and the detailed router's DRC count. Area is the die.
 
 .. list-table::
    :header-rows: 1
@@ -111,12 +112,35 @@ stage's congestion estimate. Area is the die.
      - 138,657
      - :doc:`005_synthesis_aim`
 
+   * - 7
+     - 2b39a87
+     - rcf_fit
+     - GDS
+     - +12.0
+     - 0
+     - +11.7 (fast)
+     - 0
+     - 0
+     - 25,704
+     - :doc:`007_clock_tree_and_routing`
+   * - 7
+     - 2b39a87
+     - rcf_top
+     - GDS
+     - +2.3
+     - 0
+     - +11.3 (fast)
+     - 0
+     - 0
+     - 138,657
+     - :doc:`007_clock_tree_and_routing`
+
 The commit is the one whose files the run used.
 
 .. [#] With the func-mode timing report of 74e0e47.
 .. [#] With the func-mode timing report of 74e0e47.
 
-Run 6 is the one that the README and the specification quote. The chain
+Runs 6 and 7 are the ones that the README and the specification quote. The chain
 change of record 004 decided a sign-off constraint check and did not move
 timing. Sign-off command runs are recorded in :doc:`006_bench_and_mutants`.
 

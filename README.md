@@ -14,17 +14,23 @@ The top level after placement (run 6 of `runs/runs.rst`): the four partition
 abstracts in the corners, the spine with the two table macros, and the M7 to
 M9 power straps.
 
-**Status: not signed off.** The design is placed at both levels. Clock trees,
-routing, GDS and the whole sign-off run are the next stage; what stands open
-is listed in `signoff/pending`.
+**Status: not signed off.** Both levels are placed, clock-tree built, routed
+and merged to GDS by `make`, with positive setup and hold slack at the slow and
+fast corners and no router DRC violation. The whole sign-off run (IR drop,
+DRC and LVS decks, equivalence, crossings) has not run yet; what stands open
+is listed in `signoff/pending`. The kit has no GDS for its SRAM macros, so the
+merged GDS holds them as outlines.
 
 ## Targets and results
 
-Figures from run 6 of `runs/runs.rst` (commit 6de1a6d) and the bench run of the same RTL.
+Figures from runs 6 (placement, commit 6de1a6d) and 7 (routed, commit 2b39a87) of `runs/runs.rst` and the bench run of the same RTL.
 
 | target | limit | rcf_fit | rcf_top | source |
 |---|---|---|---|---|
-| setup slack, func, slow corner, placement | at least -37 ps at this stage | +12.3 ps | +9.1 ps | placement report |
+| setup slack, func, slow corner, placement | at least -37 ps at this stage | +12.3 ps | +9.1 ps | placement report, run 6 |
+| setup slack, routed, slow corner | none failing | +12.0 ps | +2.3 ps (+3.8 ps flat) | route report, run 7 |
+| hold slack, routed, fast corner | none failing | +11.7 ps | +11.3 ps (flat) | route report, run 7 |
+| router DRC violations, overflow | 0 | 0, 0 | 0, 0 | route report, run 7 |
 | cells after synthesis | about 75,000 / 35,000 | 73,416 | 28,135 | synthesis report |
 | utilization at the floorplan | 62% | 62.6% | n/a | `scripts/check_floorplan.py` |
 | SLVT share of cells | at most 32% | 0% | 0% (0% overall) | `scripts/vt_share.py` |
@@ -34,10 +40,10 @@ Figures from run 6 of `runs/runs.rst` (commit 6de1a6d) and the bench run of the 
 | tile, workload | at most 12,400 cycles | | 12,168 | bench, `+test=virus` |
 | scan chain length | at most 700 flops | 322 | 436 | `scripts/check_floorplan.py` |
 | channel width at the top | at most 12 um | | 10.9 um | `scripts/check_floorplan.py` |
-| clock insertion delay, all levels | at most 650 ps | not yet built | not yet built | own flat timing |
-| clock skew, all levels | at most 120 ps | not yet built | not yet built | own flat timing |
+| clock insertion delay, all levels | at most 650 ps | | 551 to 591 ps | `make flat-top`, run 7 |
+| clock skew, all levels | at most 120 ps | | 39.8 ps | `make flat-top`, run 7 |
 | static IR drop per rail | 0.8% / 1.6% | not yet run | not yet run | sign-off |
-| setup, hold, DRC, LVS at sign-off | none failing | not yet run | not yet run | sign-off |
+| sign-off run (timing, DRC, LVS) | SIGNOFF PASS | not yet run | not yet run | sign-off |
 
 ## Running the checks
 
@@ -45,15 +51,16 @@ The test command, which CI runs as well:
 
     make check
 
-It runs the model's tests, the sign-off command's lock, design and bench
-checks and its mutation test at both levels, the flow through placement at
-both levels with pictures, the sign-off command's early run on each placed
+It runs the model's tests, the sign-off command's lock, design, bench and
+coverage checks and its mutation test at both levels, the flow to GDS at both
+levels with flat timing and pictures, the sign-off command's early run on each placed
 layout, and the project's own checks (floorplan and scan targets, coefficient
 latency, threshold-voltage share, four-state reset check). It ends with a line
 `N passed, M failed`; logs are in `build/checks/`.
 
-Other targets: `make place` (both levels to placement), `make fit`,
-`make top`, `make pictures`, `make unit-tests`, `make flow-summary`.
+Other targets: `make place` (both levels to placement), `make route`
+(clock trees, routing, flat timing), `make gds`, `make fit`, `make top`,
+`make pictures`, `make unit-tests`, `make flow-summary`.
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files, and a stage reruns only when the content of its inputs
 changes.
