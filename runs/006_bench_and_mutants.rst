@@ -60,3 +60,8 @@ which moves only the cycle counters; the AHB request toggle cleared one
 cycle later, well inside the 16 ns minimum core reset; and the lane clock
 gate held open. The item stays open in ``signoff/pending``. The bench's runs
 take 12.8 s together.
+
+``make check`` in a clean clone of commit d85b5ba, with an empty ``HOME``,
+ended ``12 passed, 0 failed`` in about 36 minutes, of which the top's
+mutation test took 1,003 s and the flow to GDS at both levels 277 s. The
+routed figures of that clean build equal those of run 7.
