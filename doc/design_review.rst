@@ -4,8 +4,10 @@ Design review
 The plan was reviewed by reading it against the requirements, working each
 finding as a concrete case. The table keeps every case that held, with the
 fix that the specification now carries and the test or run that covers it.
-Rows S1 and S2 come from a second reading of the plan. Later changes to the
-architecture add rows here.
+Rows S1 and S2 come from a second reading of the plan. Rows F1 and F2 are
+the RTL changes that the first whole sign-off runs called for
+(runs/008_first_signoff.rst), the last before the RTL freeze. Later changes
+to the architecture or the RTL add rows here.
 
 .. list-table::
    :header-rows: 1
@@ -129,3 +131,21 @@ architecture add rows here.
        first beat and uses the copy for all four iterations.
      - bench ``+test=ahb`` (cases ``config_a``, ``config_b``) and
        ``+test=params`` (AHB reset during a sweep)
+   * - F1
+     - Synthesis built each reset synchronizer's test bypass multiplexer
+       with a consensus term, so with ``test_mode`` low the raw ``rst_n``,
+       ``hresetn`` and ``trst_n`` still reached the 1,277 registers that the
+       synchronized resets clear. The sign-off crossing check failed the
+       reset scheme.
+     - medium
+     - The bypass is a kit AND-OR cell (``AO22x1_ASAP7_75t_R``) in
+       ``rcf_reset_sync``. ``test_mode`` changes only with every reset held.
+     - sign-off ``crossings``; bench (all runs)
+   * - F2
+     - The write port's collision and lost-beat assertions sat in the RTL.
+       Sign-off's gate-level runs start from random state, clock the
+       partitions before any reset, and the assertions fired on that state.
+     - low
+     - The checks moved into the partition's unit bench, bound to every
+       write port. The RTL's function is unchanged.
+     - unit bench ``bad_burst`` run (fails on the check as it should)

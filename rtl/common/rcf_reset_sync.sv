@@ -22,6 +22,15 @@ module rcf_reset_sync (
   end
 
   // Scan takes the reset straight from the pin
-  assign sync_rst_n = test_mode ? async_rst_n : stage2;
+  // The bypass is a kit cell, because synthesis built the plain mux with a
+  // consensus term that let the raw reset reach every register it resets
+  // with test_mode low.
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (async_rst_n),
+    .B1 (~test_mode),
+    .B2 (stage2),
+    .Y  (sync_rst_n)
+  );
 
 endmodule

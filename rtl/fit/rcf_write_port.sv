@@ -137,16 +137,4 @@ module rcf_write_port (
     end
   end
 
-  // Check for lost beats and bank collisions
-  // Case equality keeps the check quiet on unknown state before the first
-  // reset in a four-state simulation.
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!(bank_beat === 1'b1 && slot_free === 2'b00))
-        else $error("write port dropped a beat for stripe row %0d", beat_row);
-      assert (!(slot_active === 2'b11 && (slot_bank[0] & slot_bank[1]) !== 9'd0))
-        else $error("write port slots collide on one bank");
-    end
-  end
-
 endmodule
