@@ -79,7 +79,9 @@ if {$aim != 1.0} {
 }
 
 # Build the netlist
-synthesize -effort $effort
+# The stages folder beside the netlist guides the equivalence check. It does
+# not change the netlist.
+synthesize -effort $effort -stages [file join [file dirname $netlist] stages]
 report_results > $reports/synth_results.rpt
 report_estimate > $reports/synth_estimate.rpt
 report_checks -path_count 20 -group_path_count 20 > $reports/synth_paths.rpt

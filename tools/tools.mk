@@ -27,3 +27,13 @@ export SIM_CMD RCF_SIM
 # hooks/route.tcl holds the router's own commands and is sourced after
 # detailed routing. Set it empty to run without it.
 PNR_HOOK_ROUTE ?= $(ROOT)/tools/hooks/route.tcl
+
+# Equivalence
+# One job a level proves the routed netlist against the RTL, with the
+# synthesis stages as hints. Without them the search found no proof of the
+# partition in 260 s.
+EQCHECK         ?= eqcheck
+EQCHECK_BUDGET  ?= 300
+EQCHECK_THREADS ?= 4
+EQUIV_RUN        = $(ROOT)/tools/eqcheck/check.py --checker $(EQCHECK) --synthesis $(SYNTH) \
+                   --budget $(EQCHECK_BUDGET) --threads $(EQCHECK_THREADS)
