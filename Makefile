@@ -213,26 +213,26 @@ $(FIT)/route.odb: $(FIT)/route.inputs
 	$(call run_stage,route,$(FIT),env $(call pnr_env,rcf_fit,$(FIT),$(FIT_SDC)) \
 	  $(PNR_RUN) $(ROOT)/flow/rcf_fit/route.tcl)
 
-$(FIT)/gds.inputs: $(FIT)/route.odb FORCE
-	@$(ROOT)/scripts/stamp.sh $@ $(FIT)/route.def $(GDS_SCRIPT) $(GDS_TECH) $(CELL_GDS) $(SRAM_GDS)
+$(FIT)/gds.inputs: $(FIT)/eco.odb FORCE
+	@$(ROOT)/scripts/stamp.sh $@ $(FIT)/eco.def $(GDS_SCRIPT) $(GDS_TECH) $(CELL_GDS) $(SRAM_GDS)
 
 $(FIT)/rcf_fit.gds: $(FIT)/gds.inputs
-	$(call run_stage,gds,$(FIT),$(GDS_RUN) --def $(FIT)/route.def --out $@ --tech $(GDS_TECH) \
+	$(call run_stage,gds,$(FIT),$(GDS_RUN) --def $(FIT)/eco.def --out $@ --tech $(GDS_TECH) \
 	  $(foreach f,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS),--lef $(f)) \
 	  $(foreach f,$(CELL_GDS) $(SRAM_GDS),--gds $(f)) --allow-empty 'fakeram.*')
 
 # Views of the routed partition, one session a corner, for the top's tree
-$(FIT)/routed_views.inputs: $(FIT)/route.odb FORCE
+$(FIT)/routed_views.inputs: $(FIT)/eco.odb FORCE
 	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $< $(FIT_SDC_ALL) \
 	  $(ROOT)/flow/common/kit.tcl $(ROOT)/flow/common/views.tcl
 
 $(FIT_ROUTED_VIEWS) &: $(FIT)/routed_views.inputs
 	$(call run_stage,routed_views_slow,$(FIT),env $(call pnr_env,rcf_fit,$(FIT),$(FIT_SDC)) \
-	  VIEW_CORNER=slow VIEW_STAGE=route VIEW_DIR=$(FIT)/routed_views $(PNR_RUN) $(ROOT)/flow/common/views.tcl)
+	  VIEW_CORNER=slow $(ECO_ENV) VIEW_STAGE=eco VIEW_DIR=$(FIT)/routed_views $(PNR_RUN) $(ROOT)/flow/common/views.tcl)
 	$(call run_stage,routed_views_fast,$(FIT),env $(call pnr_env,rcf_fit,$(FIT),$(FIT_SDC)) \
-	  VIEW_CORNER=fast VIEW_STAGE=route VIEW_DIR=$(FIT)/routed_views $(PNR_RUN) $(ROOT)/flow/common/views.tcl)
+	  VIEW_CORNER=fast $(ECO_ENV) VIEW_STAGE=eco VIEW_DIR=$(FIT)/routed_views $(PNR_RUN) $(ROOT)/flow/common/views.tcl)
 	$(call run_stage,routed_views_typical,$(FIT),env $(call pnr_env,rcf_fit,$(FIT),$(FIT_SDC)) \
-	  VIEW_CORNER=typical VIEW_STAGE=route VIEW_DIR=$(FIT)/routed_views $(PNR_RUN) $(ROOT)/flow/common/views.tcl)
+	  VIEW_CORNER=typical $(ECO_ENV) VIEW_STAGE=eco VIEW_DIR=$(FIT)/routed_views $(PNR_RUN) $(ROOT)/flow/common/views.tcl)
 
 # Top level
 .PHONY: cts-top route-top gds-top
@@ -259,30 +259,89 @@ $(TOP)/route.odb: $(TOP)/route.inputs
 	$(call run_stage,route_shift,$(TOP),env $(call pnr_env,rcf_top,$(TOP),$(TOP_SHIFT_SDC)) \
 	  BLOCK_DIR=$(FIT)/routed_views $(PNR_RUN) $(ROOT)/flow/rcf_top/shift_hold.tcl)
 
-# Flat timing of both routed levels
+# Threshold-voltage ECO on each routed level
+# The second pass may take cells of still failing paths to super-low Vt.
+ECO_SETUP_MARGIN ?= 10
+ECO_FAST_VT      ?= SL
+ECO_FAST_LEF     := $(LEF_DIR)/asap7sc7p5t_28_$(ECO_FAST_VT)_1x_220121a.lef
+ECO_FAST_GDS     := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(ECO_FAST_VT)_220121a.gds
+eco_libs          = $(LIB_DIR)/asap7sc7p5t_AO_$(ECO_FAST_VT)VT_$(1)_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(ECO_FAST_VT)VT_$(1)_nldm_220122.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_OA_$(ECO_FAST_VT)VT_$(1)_nldm_211120.lib.gz \
+                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(ECO_FAST_VT)VT_$(1)_nldm_211120.lib.gz
+ECO_ENV           = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FAST_VT=$(ECO_FAST_VT) ECO_FAST_LEF=$(ECO_FAST_LEF) \
+                    ECO_FAST_SLOW_LIBS="$(call eco_libs,SS)" ECO_FAST_FAST_LIBS="$(call eco_libs,FF)" \
+                    ECO_FAST_TYPICAL_LIBS="$(call eco_libs,TT)"
+ECO_SETTINGS      = -s "ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)" -s "ECO_FAST_VT=$(ECO_FAST_VT)" $(ECO_FAST_LEF) \
+                    $(call eco_libs,SS) $(call eco_libs,FF)
+
+.PHONY: eco-fit eco-top
+eco-fit: $(FIT)/eco.odb
+eco-top: $(TOP)/eco.odb
+
+$(FIT)/eco.inputs: $(FIT)/route.odb FORCE
+	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $(ECO_SETTINGS) $(FIT)/route.def $(FIT)/route.spef \
+	  $(FIT_SDC_ALL) $(call common_tcl,rcf_fit,kit reports corners eco)
+
+$(FIT)/eco.odb: $(FIT)/eco.inputs
+	$(call run_stage,eco,$(FIT),env $(call pnr_env,rcf_fit,$(FIT),$(FIT_SDC)) $(ECO_ENV) \
+	  $(PNR_RUN) $(ROOT)/flow/common/eco.tcl)
+
+$(TOP)/eco.inputs: $(TOP)/route.odb FORCE
+	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $(ECO_SETTINGS) $(TOP)/route.def $(TOP)/route.spef \
+	  $(FIT_ROUTED_VIEWS) $(TOP_SDC_ALL) $(call common_tcl,rcf_top,kit reports corners eco)
+
+$(TOP)/eco.odb: $(TOP)/eco.inputs
+	$(call run_stage,eco,$(TOP),env $(call pnr_env,rcf_top,$(TOP),$(TOP_SDC)) $(ECO_ENV) \
+	  BLOCK_DIR=$(FIT)/routed_views $(PNR_RUN) $(ROOT)/flow/common/eco.tcl)
+
+# Hand-off views of the routed top, one session a corner
+TOP_ROUTED_VIEWS := $(TOP)/routed_views/rcf_top.lef \
+                    $(foreach corner,slow fast typical,$(TOP)/routed_views/rcf_top_$(corner).lib)
+
+.PHONY: routed-views-top
+routed-views-top: $(TOP_ROUTED_VIEWS)
+
+$(TOP)/routed_views.inputs: $(TOP)/eco.odb FORCE
+	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $(TOP)/eco.def $(FIT_ROUTED_VIEWS) $(TOP_SDC_ALL) \
+	  $(ROOT)/flow/common/kit.tcl $(ROOT)/flow/common/views.tcl
+
+$(TOP_ROUTED_VIEWS) &: $(TOP)/routed_views.inputs
+	$(call run_stage,routed_views_slow,$(TOP),env $(call pnr_env,rcf_top,$(TOP),$(TOP_SDC)) BLOCK_DIR=$(FIT)/routed_views \
+	  VIEW_CORNER=slow $(ECO_ENV) VIEW_STAGE=eco VIEW_DIR=$(TOP)/routed_views $(PNR_RUN) $(ROOT)/flow/common/views.tcl)
+	$(call run_stage,routed_views_fast,$(TOP),env $(call pnr_env,rcf_top,$(TOP),$(TOP_SDC)) BLOCK_DIR=$(FIT)/routed_views \
+	  VIEW_CORNER=fast $(ECO_ENV) VIEW_STAGE=eco VIEW_DIR=$(TOP)/routed_views $(PNR_RUN) $(ROOT)/flow/common/views.tcl)
+	$(call run_stage,routed_views_typical,$(TOP),env $(call pnr_env,rcf_top,$(TOP),$(TOP_SDC)) BLOCK_DIR=$(FIT)/routed_views \
+	  VIEW_CORNER=typical $(ECO_ENV) VIEW_STAGE=eco VIEW_DIR=$(TOP)/routed_views $(PNR_RUN) $(ROOT)/flow/common/views.tcl)
+
+# Flat timing of both routed levels, one session a mode and corner
+FLAT_MODES   := func shift bist
+FLAT_CORNERS := slow fast
+FLAT_REPORTS := $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(TOP)/reports/flat_$(mode)_$(corner).rpt))
+
 .PHONY: flat-top
-flat-top: $(TOP)/reports/flat_clock.rpt
+flat-top: $(FLAT_REPORTS)
 
-$(TOP)/flat.inputs: $(TOP)/route.odb $(FIT)/route.odb FORCE
-	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $(TOP)/route.v $(TOP)/route.spef $(FIT)/route.v $(FIT)/route.spef \
-	  $(TOP_SDC_ALL) $(ROOT)/flow/common/kit.tcl $(ROOT)/flow/common/corners.tcl $(ROOT)/flow/rcf_top/flat.tcl
+$(TOP)/flat.inputs: $(TOP)/eco.odb $(FIT)/eco.odb FORCE
+	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $(TOP)/eco.v $(TOP)/eco.spef $(FIT)/eco.v $(FIT)/eco.spef \
+	  $(TOP_SDC_ALL) $(ROOT)/flow/common/kit.tcl $(ROOT)/flow/rcf_top/flat.tcl
 
-$(TOP)/reports/flat_clock.rpt: $(TOP)/flat.inputs
-	$(call run_stage,flat,$(TOP),env $(call pnr_env,rcf_top,$(TOP),$(TOP_SDC)) \
-	  BLOCK_LEVEL_DIR=$(FIT) $(PNR_RUN) $(ROOT)/flow/rcf_top/flat.tcl)
+$(TOP)/reports/flat_%.rpt: $(TOP)/flat.inputs
+	$(call run_stage,flat_$*,$(TOP),env $(call pnr_env,rcf_top,$(TOP),$(TOP_SDC)) BLOCK_LEVEL_DIR=$(FIT) $(ECO_ENV) \
+	  FLAT_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) $(PNR_RUN) $(ROOT)/flow/rcf_top/flat.tcl)
 
 # The partition's GDS goes in whole, in place of its abstract
-$(TOP)/gds.inputs: $(TOP)/route.odb $(FIT)/rcf_fit.gds FORCE
-	@$(ROOT)/scripts/stamp.sh $@ $(TOP)/route.def $(FIT)/rcf_fit.gds $(GDS_SCRIPT) $(GDS_TECH) $(CELL_GDS) $(SRAM_GDS)
+$(TOP)/gds.inputs: $(TOP)/eco.odb $(FIT)/rcf_fit.gds FORCE
+	@$(ROOT)/scripts/stamp.sh $@ $(TOP)/eco.def $(FIT)/rcf_fit.gds $(GDS_SCRIPT) $(GDS_TECH) $(CELL_GDS) $(ECO_FAST_GDS) $(SRAM_GDS)
 
 $(TOP)/rcf_top.gds: $(TOP)/gds.inputs
-	$(call run_stage,gds,$(TOP),$(GDS_RUN) --def $(TOP)/route.def --out $@ --tech $(GDS_TECH) \
-	  $(foreach f,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS) $(FIT)/routed_views/rcf_fit.lef,--lef $(f)) \
-	  $(foreach f,$(FIT)/rcf_fit.gds $(CELL_GDS) $(SRAM_GDS),--gds $(f)) --allow-empty 'fakeram.*')
+	$(call run_stage,gds,$(TOP),$(GDS_RUN) --def $(TOP)/eco.def --out $@ --tech $(GDS_TECH) \
+	  $(foreach f,$(TECH_LEF) $(CELL_LEFS) $(ECO_FAST_LEF) $(SRAM_LEFS) $(FIT)/routed_views/rcf_fit.lef,--lef $(f)) \
+	  $(foreach f,$(FIT)/rcf_fit.gds $(CELL_GDS) $(ECO_FAST_GDS) $(SRAM_GDS),--gds $(f)) --allow-empty 'fakeram.*')
 
 # Both levels routed and streamed out
 .PHONY: route gds
-route: route-fit route-top flat-top
+route: route-fit eco-fit route-top eco-top flat-top routed-views-top
 gds: gds-fit gds-top
 
 # Pictures of the placed levels
@@ -323,15 +382,17 @@ SIGNOFF_OUT  := $(BUILD)/signoff
 LEVELS       := rcf_fit rcf_top
 RUN_CHECK     = $(ROOT)/scripts/run_check.sh $(BUILD)/checks
 
-.PHONY: check checks-begin flow model-test bench mutants early own-checks unit-tests signoff-early-% signoff-bench-% signoff-mutants-%
+.PHONY: check checks-begin flow model-test bench mutants early own-checks scan-flush equivalence unit-tests signoff-early-% signoff-bench-% signoff-mutants-%
 
 # The CI entry: every check below, then one closing count
 check: checks-begin
 	-@$(MAKE) --no-print-directory model-test
 	-@$(MAKE) --no-print-directory bench
 	-@$(MAKE) --no-print-directory flow
+	-@$(MAKE) --no-print-directory equivalence
 	-@$(MAKE) --no-print-directory early
 	-@$(MAKE) --no-print-directory own-checks
+	-@$(MAKE) --no-print-directory scan-flush
 	-@$(MAKE) --no-print-directory mutants
 	@$(ROOT)/scripts/run_check.sh --summary $(BUILD)/checks
 
@@ -361,13 +422,47 @@ signoff-early-%: $(BUILD)/%/place.odb
 	@$(RUN_CHECK) early-$* $(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place.def -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/$*.early
 
-own-checks: place
+own-checks: route
 	@$(RUN_CHECK) floorplan python3 $(ROOT)/scripts/check_floorplan.py
-	@$(RUN_CHECK) coef-latency python3 $(ROOT)/scripts/coef_latency.py $(TOP)/place.v $(FIT)/place.v
-	@$(RUN_CHECK) vt-share python3 $(ROOT)/scripts/vt_share.py $(FIT)/place.def $(TOP)/place.def
+	@$(RUN_CHECK) route-fit python3 $(ROOT)/scripts/route_check.py rcf_fit $(ROOT)/signoff/pending \
+	  $(FIT)/reports/eco_corners.rpt --counts $(FIT)/reports/route_corners.rpt
+	@$(RUN_CHECK) route-top python3 $(ROOT)/scripts/route_check.py rcf_top $(ROOT)/signoff/pending \
+	  $(TOP)/reports/eco_corners.rpt $(TOP)/reports/route_shift_corners.rpt --counts $(TOP)/reports/route_corners.rpt
+	@$(RUN_CHECK) flat-timing python3 $(ROOT)/scripts/flat_check.py $(TOP)/reports
+	@$(RUN_CHECK) coef-latency python3 $(ROOT)/scripts/coef_latency.py $(TOP)/eco.v $(FIT)/eco.v
+	@$(RUN_CHECK) vt-share python3 $(ROOT)/scripts/vt_share.py $(FIT)/eco.def $(TOP)/eco.def
 	@$(RUN_CHECK) xcheck-reset env XCHECK_DIR=$(BUILD)/xcheck $(ROOT)/scripts/xcheck_reset.sh
+
+# Routed netlists against the RTL, one check a level
+# The checks have no prerequisites, so that a failed flow leaves a failed
+# check rather than none. They run after route.
+EQUIV_SCAN = --hold scan_en=0 --drop-outputs scan_out
+
+.PHONY: equivalence equivalence-rcf_fit equivalence-rcf_top
+equivalence: $(foreach level,$(LEVELS),equivalence-$(level))
+
+equivalence-rcf_fit:
+	@$(RUN_CHECK) equivalence-rcf_fit $(EQUIV_RUN) --top rcf_fit --netlist $(FIT)/eco.v \
+	  --stages $(FIT)/synth/stages --work $(FIT)/equivalence --clocks clk $(EQUIV_SCAN) \
+	  --libs $(SLOW_LIBS) $(call eco_libs,SS) $(SRAM_LIBS) --rtl $(FIT_RTL)
+
+equivalence-rcf_top:
+	@$(RUN_CHECK) equivalence-rcf_top $(EQUIV_RUN) --top rcf_top --netlist $(TOP)/eco.v \
+	  --stages $(TOP)/synth/stages --work $(TOP)/equivalence --clocks clk hclk tck $(EQUIV_SCAN) \
+	  --libs $(SLOW_LIBS) $(call eco_libs,SS) $(SRAM_LIBS) $(FIT)/routed_views/rcf_fit_slow.lib --rtl $(TOP_RTL)
+
+# Scan flush of the routed netlists
+# The top runs flat, with the routed partition under each instance.
+SCAN_FLUSH_rcf_fit = --chains 32
+SCAN_FLUSH_rcf_top = --chains 144 --block $(FIT)/eco.v
+
+.PHONY: scan-flush
+scan-flush: $(foreach level,$(LEVELS),scan-flush-$(level))
+scan-flush-%: $(BUILD)/%/eco.odb $(FIT)/eco.odb
+	@$(RUN_CHECK) scan-flush-$* python3 $(ROOT)/scripts/scan_flush.py $(BUILD)/$*/eco.v \
+	  $(SCAN_FLUSH_$*) --build $(BUILD)/scan/$*
 
 # Unit tests of single units, outside CI
 unit-tests:
-	@$(RUN_CHECK) unit-fit python3 $(ROOT)/tests/unit/fit/run.py
-	@$(RUN_CHECK) unit-solver python3 $(ROOT)/tests/unit/solver/run.py
+	@$(RUN_CHECK) unit-fit python3 $(ROOT)/tests/unit/fit/run.py --build $(BUILD)/unit/fit
+	@$(RUN_CHECK) unit-solver python3 $(ROOT)/tests/unit/solver/run.py --build $(BUILD)/unit/solver

@@ -69,8 +69,20 @@ def main():
     missing = sorted(name for name in used & macros if name not in filled)
     allowed = [name for name in missing if args.allow_empty and re.fullmatch(args.allow_empty, name)]
     refused = [name for name in missing if name not in allowed]
+    # Keep only the outline and pin labels of a macro without a layout
+    # The kit's LEF draws a macro's signal pins 24 nm from its supply bars,
+    # which as metal would break the M4 spacing rule, so the pin shapes are
+    # left out, as the stock flow leaves such a cell empty.
     for name in allowed:
-        print(f"gds: {name} has no GDS, its LEF pins and outline stand in")
+        cell = layout.cell(name)
+        cleared = 0
+        for index in layout.layer_indexes():
+            info = layout.get_info(index)
+            if info.datatype == 2 or (info.layer, info.datatype) == (235, 0):
+                continue
+            cleared += cell.shapes(index).size()
+            cell.shapes(index).clear()
+        print(f"gds: {name} has no GDS, its outline and pin labels stand in ({cleared} pin shapes left out)")
     if refused:
         print(f"gds: no layout for {', '.join(refused)}", file=sys.stderr)
         return 1

@@ -88,10 +88,11 @@ proc bump_origin {} {
 }
 
 # Record the bump array as supply sources
-# Bumps stand on a square grid in a checkerboard of VDD and VSS. Each source
-# point goes onto the nearest M9 strap of its own net, at the bump's height.
+# Bumps stand on a square grid in a checkerboard of VDD and VSS. A bump's pad
+# lands on every M9 strap of its own net under it, so each such strap gets
+# source points at the bump's height and a quarter pad above and below.
 proc write_bump_sources {path} {
-  global bump_pitch
+  global bump_pitch bump_pad
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set straps [dict create VDD {} VSS {}]
@@ -108,6 +109,7 @@ proc write_bump_sources {path} {
     if {[llength [dict get $straps $net_name]] == 0} {
       error "bumps: no M9 straps on $net_name"
     }
+    dict set straps $net_name [lsort -real -unique [dict get $straps $net_name]]
   }
 
   set points [dict create VDD {} VSS {}]
@@ -117,13 +119,19 @@ proc write_bump_sources {path} {
       set net_name [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
       set x [expr {$x0 + $column * $bump_pitch}]
       set y [expr {$y0 + $row * $bump_pitch}]
-      set best ""
+      set landed 0
       foreach strap [dict get $straps $net_name] {
-        if {$best eq "" || abs($strap - $x) < abs($best - $x)} {
-          set best $strap
+        if {abs($strap - $x) > $bump_pad / 2.0} {
+          continue
         }
+        foreach dy [list [expr {-$bump_pad / 4.0}] 0.0 [expr {$bump_pad / 4.0}]] {
+          dict lappend points $net_name [format {["M9", %.3f, %.3f]} $strap [expr {$y + $dy}]]
+        }
+        incr landed
       }
-      dict lappend points $net_name [format {["M9", %.3f, %.3f]} $best $y]
+      if {$landed == 0} {
+        error "bumps: no $net_name strap under the bump at $x $y"
+      }
     }
   }
 

@@ -19,6 +19,12 @@ proc set_driving_cell {args} {
 
 read_db [file join $level_dir $stage.odb]
 read_kit_libs $corner
+# The ECO may have used super-low-Vt cells
+if {[info exists ::env(ECO_FAST_[string toupper $corner]_LIBS)]} {
+  foreach lib $::env(ECO_FAST_[string toupper $corner]_LIBS) {
+    read_liberty $lib
+  }
+}
 # A routed stage has its tree, which the budgets then follow
 if {$stage ne "place"} {
   set ::clock_tree_built 1

@@ -26,15 +26,15 @@ set north_end_ports {clk coef_*}
 set north_end_length 45.0
 
 # Power grid
-# The straps stand at twice the kit's pitch, which leaves one free M5 and M6
-# slot between straps over the lanes for later straps.
+# The straps stand at the kit's pitch: at twice that pitch the rails dropped
+# 1.5% at virus power, against 0.8% allowed in the partition.
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 10.8
+set m5_pitch 5.4
 set m6_width 0.288
 set m6_spacing 0.096
-set m6_pitch 10.8
+set m6_pitch 5.4
 set macro_m5_pitch 2.16
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25

@@ -31,6 +31,11 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing_by_mode 0 $hold_margin
+
+# Buffer the ports again
+# The tree stage's repair can take out a placement buffer that stood at a
+# port (hresetn in run 8), which leaves the port on logic again.
+buffer_bare_ports BUFx2_ASAP7_75t_R
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

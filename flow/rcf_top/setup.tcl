@@ -19,7 +19,7 @@ set partition_slots {
 }
 set table_master fakeram_256x128
 set macro_halo 1.08
-set pin_channel 10.8
+set pin_channel 21.6
 
 # Pins
 set west_ports {ingest_*}
@@ -28,23 +28,29 @@ set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5}
 
 # Power grid
+# The spine's M5 and M6 straps stand at the kit's pitch: at twice that pitch
+# the rails between them dropped 2.3% at the spine centre.
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 10.8
+set m5_pitch 5.4
 set m6_width 0.288
 set m6_spacing 0.096
-set m6_pitch 10.8
+set m6_pitch 5.4
 set macro_m5_pitch 2.16
 set m7_width 0.544
 set m7_spacing 0.5
 set m7_pitch 10.8
-set m8_width 1.6
-set m8_spacing 1.6
-set m8_pitch 25.0
-set m9_width 1.6
-set m9_spacing 1.6
-set m9_pitch 25.0
+# M8 and M9 carry the partitions' current from the bumps at 0.4 ohm a
+# square, so their pairs stand at the widest strap (2 um) and cover two
+# thirds of the die.
+set m8_width 2.0
+set m8_spacing 1.125
+set m8_pitch 6.25
+set m9_width 2.0
+set m9_spacing 1.125
+set m9_pitch 6.25
+set bump_pad 16.0
 set bump_pitch 50.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25

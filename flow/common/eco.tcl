@@ -1,0 +1,100 @@
+# Threshold-voltage ECO on the routed layout
+
+source [file join $::env(FLOW_ROOT) common kit.tcl]
+source [file join $::env(FLOW_ROOT) common reports.tcl]
+source [file join $::env(FLOW_ROOT) common corners.tcl]
+
+set corners {slow fast}
+load_stage_corners route $corners
+constrain_propagated
+foreach corner $corners {
+  read_spef -corner $corner [file join $level_dir route.spef]
+}
+
+# Read the super-low-Vt cells that the second pass may use
+set fast_vt [flow_setting ECO_FAST_VT none]
+if {$fast_vt ne "none"} {
+  read_lef [flow_setting ECO_FAST_LEF]
+  foreach corner $corners {
+    foreach lib [flow_setting ECO_FAST_[string toupper $corner]_LIBS] {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+# Swap the cells of near paths for faster twins
+# A twin has the same footprint and pins, so the routed wires stay as they
+# are and only the GDS changes. Registers and the clock trees keep their Vt.
+# The first pass takes regular-Vt cells to low Vt on every path within the
+# margin. The second takes low-Vt cells to super-low Vt only on paths that
+# still fail, which the specification allows up to 32% of the cells.
+set margin [flow_setting ECO_SETUP_MARGIN]
+set block [ord::get_db_block]
+set db [ord::get_db]
+set swapped {}
+proc swap_near_paths {from to slack_max} {
+  global block db swapped
+  set done {}
+  for {set round 1} {$round <= 20} {incr round} {
+    set ends [find_timing_paths -path_delay max -corner slow -slack_max $slack_max \
+      -group_path_count 500 -endpoint_path_count 1]
+    if {[llength $ends] == 0} {
+      break
+    }
+    set count 0
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set name [get_full_name [$pin instance]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [dict exists $done $name]} {
+          continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp "^(.*)_ASAP7_75t_${from}\$" $master -> base] || [regexp {^(DFF|SDF|ICG|DHL|DLL|TAP|FILL|DECAP)} $base]
+            || [string match clk* $name]} {
+          continue
+        }
+        set twin [$db findMaster ${base}_ASAP7_75t_$to]
+        if {$twin eq "NULL"} {
+          continue
+        }
+        $inst swapMaster $twin
+        dict set done $name $master
+        if {![dict exists $swapped $name]} {
+          dict set swapped $name $master
+        }
+        incr count
+      }
+    }
+    puts [format "eco: %s to %s, round %d, %d ends within %.1f ps, %d cells swapped, setup WNS %.1f ps" \
+      $from $to $round [llength $ends] $slack_max $count [worst_slack -max -corner slow]]
+    if {$count == 0} {
+      break
+    }
+  }
+}
+swap_near_paths R L $margin
+if {$fast_vt ne "none" && [worst_slack -max -corner slow] < 0.0} {
+  swap_near_paths L $fast_vt $margin
+}
+
+# Check both corners after the swaps
+set setup [worst_slack -max -corner slow]
+set hold [worst_slack -min -corner fast]
+puts [format "eco: %d cells swapped to a faster Vt, setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+  [dict size $swapped] $setup $hold]
+set path [file join $report_dir eco_swaps.rpt]
+set file [open $path w]
+puts $file "# eco: cells swapped to a faster Vt, with their first master"
+dict for {name master} $swapped {
+  puts $file "$name $master"
+}
+close $file
+
+# Save the stage with the extracted wires of the routed one
+save_stage eco
+file copy -force [file join $level_dir route.spef] [file join $level_dir eco.spef]
+write_timing_report eco
+write_stage_report eco
+write_corner_report eco $corners clk
+write_corner_paths eco $corners
