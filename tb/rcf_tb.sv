@@ -243,7 +243,7 @@ module rcf_tb;
   int           ahb_request_count;
 
   // X reporting
-  bit [9:0]     x_reported;
+  bit [8:0]     x_reported;
 
   // Reporting
 
@@ -410,11 +410,9 @@ module rcf_tb;
       check_known(5, "ahb_hresp", $isunknown(ahb_hresp));
       check_known(6, "ahb_hrdata", $isunknown(ahb_hrdata));
       check_known(7, "tap_tdo", $isunknown(tap_tdo));
+      // The stitched netlist drives scan_out from each chain's last flop,
+      // so only an unknown value is an error there.
       check_known(8, "scan_out", $isunknown(scan_out));
-      if (!x_reported[9] && scan_out !== 144'd0) begin
-        x_reported[9] = 1'b1;
-        fail("scan_out is not low");
-      end
     end
   end
 
