@@ -4,7 +4,8 @@ design = "designs/rcf_fit.json"
 
 [files]
 synth = "build/rcf_fit/synth/rcf_fit.v"
-def = "build/rcf_fit/place.def"
+def = "build/rcf_fit/eco.def"
+gds = "build/rcf_fit/rcf_fit.gds"
 
 # Memories
 [[macro]]
