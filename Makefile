@@ -400,6 +400,29 @@ checks-begin:
 	@rm -rf $(BUILD)/checks
 	@mkdir -p $(BUILD)/checks
 
+# Whole sign-off outside CI: every level to GDS with its ECO, the sign-off
+# command on the partition and then the top, and the project's own checks.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff
+signoff: checks-begin
+	-@$(MAKE) --no-print-directory flow
+	-@$(MAKE) --no-print-directory signoff-run-rcf_fit
+	-@$(MAKE) --no-print-directory signoff-run-rcf_top
+	-@$(MAKE) --no-print-directory equivalence
+	-@$(MAKE) --no-print-directory own-checks
+	-@$(MAKE) --no-print-directory scan-flush
+	@$(ROOT)/scripts/run_check.sh --summary $(BUILD)/checks
+
+# Only SIGNOFF PASS passes here. An open item exits 0 from the command.
+signoff-run-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(RUN_CHECK) signoff-$* sh -c '$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; status=$$?; cat $(SIGNOFF_OUT)/$*.log; \
+	  [ $$status -eq 0 ] && grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$*.log'
+
+
 # The flow to GDS at both levels, with flat timing, as one check
 flow:
 	@$(RUN_CHECK) flow $(MAKE) --no-print-directory place route gds pictures

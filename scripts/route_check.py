@@ -75,7 +75,7 @@ def main():
         print("FAIL no slack figure in the reports")
         failures += 1
     else:
-        print(f"{'PASS' if failures == 0 else 'FAIL'} {slacks} slack figures read")
+        print(f"read {slacks} slack figures")
 
     print(f"route check {args.level}: {failures} failures")
     return 1 if failures else 0
