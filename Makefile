@@ -344,14 +344,18 @@ $(TOP)/rcf_top.gds: $(TOP)/gds.inputs
 route: route-fit eco-fit route-top eco-top flat-top routed-views-top
 gds: gds-fit gds-top
 
-# Pictures of the placed levels
+# Pictures of the placed and the routed levels
 .PHONY: picture-fit picture-top
 pictures: picture-fit picture-top
-picture-fit: $(FIT)/place.odb
+picture-fit: $(FIT)/place.odb $(FIT)/eco.odb
 	$(call run_stage,picture,$(FIT),env LEVEL=rcf_fit LEVEL_DIR=$(FIT) $(VIEWER_RUN) $(ROOT)/flow/common/picture.tcl)
-picture-top: $(TOP)/place.odb
+	$(call run_stage,picture_eco,$(FIT),env LEVEL=rcf_fit LEVEL_DIR=$(FIT) PICTURE_STAGE=eco \
+	  $(VIEWER_RUN) $(ROOT)/flow/common/picture.tcl)
+picture-top: $(TOP)/place.odb $(TOP)/eco.odb
 	$(call run_stage,picture,$(TOP),env LEVEL=rcf_top LEVEL_DIR=$(TOP) BLOCK_DIR=$(FIT)/views \
 	  $(VIEWER_RUN) $(ROOT)/flow/common/picture.tcl)
+	$(call run_stage,picture_eco,$(TOP),env LEVEL=rcf_top LEVEL_DIR=$(TOP) BLOCK_DIR=$(FIT)/routed_views \
+	  PICTURE_STAGE=eco ECO_FAST_LEF=$(ECO_FAST_LEF) $(VIEWER_RUN) $(ROOT)/flow/common/picture.tcl)
 
 # Runtimes, memory and stage figures
 .PHONY: flow-summary

@@ -14,22 +14,17 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(SRAM_LEFS)] {
   read_lef $lef
 }
+if {[info exists ::env(ECO_FAST_LEF)]} {
+  read_lef $::env(ECO_FAST_LEF)
+}
 if {[info exists ::env(BLOCK_DIR)]} {
   read_lef [file join $::env(BLOCK_DIR) rcf_fit.lef]
 }
 read_def [file join $level_dir $stage.def]
 
-# Draw cells, macros, pins and the upper power straps
+# Draw every layer at 0.1 um a pixel
+# The viewer takes no display controls outside its window, so the picture
+# shows its default layers and nets.
 set image [file join $level_dir reports $::env(LEVEL)_$stage.png]
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Nets/Power" visible true
-gui::set_display_controls "Nets/Ground" visible true
-gui::set_display_controls "Nets/Signal" visible false
-gui::set_display_controls "Nets/Clock" visible false
-gui::set_display_controls "Layers/M1" visible false
-gui::set_display_controls "Layers/M2" visible false
-gui::set_display_controls "Misc/Instances/Pins" visible true
 save_image -resolution 0.1 $image
 puts "picture: $image"
