@@ -417,6 +417,7 @@ signoff: checks-begin
 	-@$(MAKE) --no-print-directory equivalence
 	-@$(MAKE) --no-print-directory own-checks
 	-@$(MAKE) --no-print-directory scan-flush
+	-@$(MAKE) --no-print-directory flat-ir
 	@$(ROOT)/scripts/run_check.sh --summary $(BUILD)/checks
 
 # Only SIGNOFF PASS passes here. An open item exits 0 from the command.
@@ -488,6 +489,27 @@ scan-flush: $(foreach level,$(LEVELS),scan-flush-$(level))
 scan-flush-%: $(BUILD)/%/eco.odb $(FIT)/eco.odb
 	@$(RUN_CHECK) scan-flush-$* python3 $(ROOT)/scripts/scan_flush.py $(BUILD)/$*/eco.v \
 	  $(SCAN_FLUSH_$*) --build $(BUILD)/scan/$*
+
+# Flat static drop of the die, after both whole sign-off runs
+# The partitions' cells and grids are copied into the top, each instance at
+# the power of its level's sign-off run, and the die is fed at its bumps.
+# It stands in for the top's drop check, whose solver loads each partition at
+# one node a strap (signoff/pending).
+IR_SOLVER   ?= openroad
+FLAT_IR_DIR := $(TOP)/flat_ir
+FLAT_IR_ENV  = TOP_DEF=$(TOP)/eco.def BLOCK_DEF=$(FIT)/eco.def BLOCK_LEF=$(FIT)/routed_views/rcf_fit.lef \
+               ECO_FAST_LEF=$(ECO_FAST_LEF) TOP_POWER=$(SIGNOFF_OUT)/rcf_top/ir/VDD.tcl \
+               BLOCK_POWER=$(SIGNOFF_OUT)/rcf_fit/ir/VDD.tcl SOURCES=$(FLAT_IR_DIR)/sources.tcl \
+               FLAT_IR_DIR=$(FLAT_IR_DIR) SUPPLY_VOLTS=0.7
+
+.PHONY: flat-ir
+flat-ir:
+	@mkdir -p $(FLAT_IR_DIR)
+	@$(RUN_CHECK) flat-ir sh -c 'python3 $(ROOT)/scripts/flat_ir.py sources $(ROOT)/signoff/rcf_top.toml \
+	  $(FLAT_IR_DIR)/sources.tcl && env $(FLAT_IR_ENV) $(IR_SOLVER) -no_init -no_splash -threads $(NUM_THREADS) \
+	  -exit $(ROOT)/flow/rcf_top/flat_ir.tcl > $(FLAT_IR_DIR)/flat_ir.log 2>&1 && \
+	  grep "^flat_ir:" $(FLAT_IR_DIR)/flat_ir.log && \
+	  python3 $(ROOT)/scripts/flat_ir.py check $(FLAT_IR_DIR) $(SIGNOFF_OUT)/rcf_fit/ir'
 
 # Unit tests of single units, outside CI
 unit-tests:

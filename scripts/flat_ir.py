@@ -1,0 +1,115 @@
+#!/usr/bin/env python3
+"""Flat static drop of the die against the specification's shares"""
+
+import argparse
+import csv
+import sys
+import tomllib
+from pathlib import Path
+
+RAILS = ("VDD", "VSS")
+
+
+def fail(message):
+    print(f"flat_ir: FAIL, {message}", flush=True)
+    sys.exit(1)
+
+
+def write_sources(args):
+    try:
+        config = tomllib.loads(args.config.read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"cannot read {args.config}: {error}")
+    sources = config.get("power", {}).get("sources", {})
+    lines = ["set bump_points [dict create]"]
+    for rail in RAILS:
+        points = sources.get(rail)
+        if not points:
+            fail(f"{args.config} gives no power.sources.{rail}")
+        body = " ".join(f"{{{layer} {x} {y}}}" for layer, x, y in points)
+        lines.append(f"dict set bump_points {rail} [list {body}]")
+        print(f"flat_ir: {rail} has {len(points)} source points")
+    args.out.write_text("\n".join(lines) + "\n")
+
+
+def read_voltages(path):
+    """Return each instance's voltage, by name without escapes."""
+    if not path.exists():
+        fail(f"no voltage file {path}")
+    voltages = {}
+    with path.open() as stream:
+        for row in csv.DictReader(stream):
+            try:
+                voltages[row["Instance"].replace("\\", "")] = float(row["Voltage"])
+            except (KeyError, ValueError):
+                fail(f"{path}: cannot read the row {row}")
+    if not voltages:
+        fail(f"{path} holds no instance")
+    return voltages
+
+
+def check(args):
+    failures = 0
+    for rail in RAILS:
+        flat = read_voltages(args.flat / f"{rail}.voltage.csv")
+        own = read_voltages(args.block / f"{rail}.voltage.csv")
+
+        # Drop of each instance, in percent of the supply
+        def drop(volts):
+            return 100.0 * ((args.volts - volts) if rail == "VDD" else volts) / args.volts
+
+        worst_name = max(flat, key=lambda name: drop(flat[name]))
+        worst = drop(flat[worst_name])
+
+        # The top's share is the flat drop less the partition's own drop
+        top_share = 0.0
+        top_name = None
+        missing = 0
+        for name, volts in flat.items():
+            share = drop(volts)
+            prefix, _, inner = name.partition("/")
+            if inner and prefix in args.partitions:
+                if inner not in own:
+                    missing += 1
+                    continue
+                share -= drop(own[inner])
+            if share > top_share:
+                top_share, top_name = share, name
+        if missing:
+            print(f"flat_ir: FAIL {rail}: {missing} partition instances have no figure of their own run")
+            failures += 1
+
+        for label, value, limit, where in (("die", worst, args.die_limit, worst_name),
+                                           ("top share", top_share, args.top_limit, top_name)):
+            verdict = "PASS" if value <= limit else "FAIL"
+            failures += verdict == "FAIL"
+            millivolts = value * args.volts * 10.0
+            print(f"flat_ir: {verdict} {rail} {label} drop {value:.2f}% ({millivolts:.1f} mV, "
+                  f"at most {limit}%) at {where}")
+        print(f"flat_ir: {rail} read {len(flat)} flat and {len(own)} partition instances")
+    print(f"flat_ir: {'PASS' if failures == 0 else 'FAIL'}, {failures} failures")
+    return 1 if failures else 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+    sources = commands.add_parser("sources", help="write the bump points as Tcl")
+    sources.add_argument("config", type=Path, help="sign-off configuration with [power] sources")
+    sources.add_argument("out", type=Path)
+    judge = commands.add_parser("check", help="judge the flat voltages")
+    judge.add_argument("flat", type=Path, help="folder with the flat VDD and VSS voltage files")
+    judge.add_argument("block", type=Path, help="folder with the partition's own voltage files")
+    judge.add_argument("--partitions", nargs="+", default=["u_fit0", "u_fit1", "u_fit2", "u_fit3"])
+    judge.add_argument("--volts", type=float, default=0.7)
+    judge.add_argument("--die-limit", type=float, default=2.4, help="drop of the die, percent")
+    judge.add_argument("--top-limit", type=float, default=1.6, help="the top's share, percent")
+    args = parser.parse_args()
+    if args.command == "sources":
+        write_sources(args)
+        return 0
+    return check(args)
+
+
+if __name__ == "__main__":
+    sys.exit(main())
