@@ -88,7 +88,7 @@
       "+test=random +seed=1",
       "+test=backpressure +seed=2",
       "+test=ahb",
-      "+test=bist",
+      "+test=bist +sram_fault=u_fit0.u_banks.u_bank3.u_macro +sram_fault_ns=40000",
       "+test=reset_core",
       "+test=reset_ahb",
       "+test=reset_all +seed=3",

@@ -1452,6 +1452,8 @@ module rcf_tb;
     int polls;
     int started;
     int records;
+    string fault_name;
+    int fault_ns;
 
     // Check the TAP
     tap_reset_by_tms();
@@ -1563,6 +1565,30 @@ module rcf_tb;
     join
     wait_records(2, 2 * TILE_LIMIT);
     check_counts(2, 0);
+
+    // Run BIST once more after the named SRAM turns faulty
+    // The SRAM models read bit 0 of word 200 as 0 in that instance from
+    // +sram_fault_ns on, which March C- finds in its second element.
+    if ($value$plusargs("sram_fault=%s", fault_name)) begin
+      if (!$value$plusargs("sram_fault_ns=%d", fault_ns))
+        fault_ns = 0;
+      if ($realtime > fault_ns) begin
+        fail($sformatf("the SRAM fault came at %0d ns, before the good-memory runs ended", fault_ns));
+        return;
+      end
+      #(fault_ns - $realtime);
+      tap_mbist(1'b0, mbist);
+      tap_mbist(1'b1, mbist);
+      wait_status(STATUS_BIST_RUN, 1'b1, 200, status);
+      wait_status(STATUS_BIST_DONE, 1'b1, 5000, status);
+      tap_mbist(1'b0, mbist);
+      if (status[STATUS_BIST_FAIL] !== 1'b1 || status[STATUS_BIST_RUN] !== 1'b0)
+        fail($sformatf("BIST with a fault in %s ended with STATUS %h", fault_name, status));
+      else if (mbist[3:0] !== 4'b1101)
+        fail($sformatf("MBIST capture after the failed run is %h", mbist));
+      else
+        note($sformatf("BIST found the fault in %s, STATUS %h", fault_name, status));
+    end
   endtask
 
   // Issue a write or read and pulse a reset in its data phase
