@@ -70,7 +70,7 @@ if {[llength $partitions] == 0} {
 set inst_watts [dict create]
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {[dict exists $top_watts $name]} {
+  if {[lsearch -exact $partitions $inst] < 0 && [dict exists $top_watts $name]} {
     dict set inst_watts $name [dict get $top_watts $name]
   }
 }
