@@ -324,6 +324,13 @@ reset as a synchronous reset. Every register but the reset synchronizers and
 the TAP is reset synchronously, because no scan flop has an asynchronous
 reset.
 
+With ``test_mode`` high each synchronizer is bypassed, so that the tester
+controls the resets directly. The bypass is a kit AND-OR cell
+(``AO22x1_ASAP7_75t_R``) rather than a multiplexer in RTL, because synthesis
+built the multiplexer with a consensus term through which the raw reset
+reached the registers with ``test_mode`` low. The cell has no such term, so
+``test_mode`` must change only while every reset is held asserted.
+
 Each side of a crossing is cleared by its own reset and by the synchronized
 reset of the other side, so a reset of one domain alone neither hangs nor
 replays a transfer. While the core is in reset, the AHB slave answers every
@@ -399,15 +406,30 @@ spine. Every gap that holds no logic is at most 12 um. AHB, TAP, scan, clock
 and reset pins sit on the south edge of the spine. The top routes signals to
 M7.
 
-The partition's power grid has M1 and M2 rails and M5 and M6 straps at a
-10.8 um pitch, twice the kit's, which leaves a free M5 and M6 track pair
-between straps over the lanes for the straps that the IR-drop ECO will add.
-The partition's M6 straps are its power pins. The top has M7 straps over the
-whole die joined to the partitions' M6 pins, and M8 and M9 straps up to a
-VDD/VSS bump array at a 50 um pitch in a checkerboard (9 x 6 bumps). Static
-drop at 1.25 times virus power must stay within 3% per rail; drop is linear
-in the load, so that is 2.4% at virus power, shared as 0.8% in a partition
-and 1.6% at the top. Each SRAM counts at 3 mW.
+The partition's power grid has M1 and M2 rails and M5 and M6 straps at the
+kit's pitch of 5.4 um. The partition's M6 straps are its power pins. The top
+has the same rails and M5 and M6 straps in the spine, M7 straps at a 10.8 um
+pitch over the whole die joined to the partitions' M6 pins, and M8 and M9
+straps up to a VDD/VSS bump array at a 50 um pitch in a checkerboard (9 x 6
+bumps). M8 and M9 are power layers only, with 2 um straps (the widest the
+kit allows) in pairs at a 6.25 um pitch, because their sheet resistance
+(0.4 ohm a square) would else dominate the drop from the bumps to the
+partitions. A bump's 16 um pad lands on every strap of its own net under it.
+Static drop at 1.25 times virus power must stay within 3% per rail; drop is
+linear in the load, so that is 2.4% at virus power, shared as 0.8% in a
+partition and 1.6% at the top. Each SRAM counts at 3 mW or more: the kit's
+Liberty gives every macro about 3.8 mW at the virus workload, and that
+figure is used.
+
+Note that every corner of a checkerboard holds a bump of one rail only. The
+bottom corners of this die have VDD bumps and the top corners VSS bumps, so
+the other rail reaches each corner from bumps 50 to 70 um away, over M8 and
+M9. The flat analysis (``make flat-ir``) finds the die's worst drop there,
+above the limits (runs/009_fresh_build_and_flat_drop.rst).
+
+The two table macros face a 21.6 um pin channel at the die centre. In a
+10.8 um channel the cells between them dropped 2.3% with the straps at twice
+the kit's pitch.
 
 Sizes and margins
 -----------------
@@ -418,7 +440,7 @@ that runs/runs.rst names.
 ==========================  ================  ================
 figure                      rcf_fit           rcf_top (own)
 ==========================  ================  ================
-cells after synthesis       73,416            28,135
+cells after synthesis       73,416            28,009
 registers                   10,292            6,685
 core at the floorplan       173.2 x 144.2 um  453.9 x 301.9 um
 die                         175.4 x 146.5 um  456.1 x 304.0 um
@@ -428,7 +450,7 @@ utilization at floorplan    62.6%             n/a
 A lane synthesizes to about 28,500 cells, so the partition comes to 73,416
 cells with ``LANES = 2`` and would come to about 44,500 with one lane. Two
 lanes are therefore built, 1,600 cells below the planned 75,000. The top's
-own logic is 28,135 cells, 20% below the plan's estimate of 35,000: the
+own logic is 28,009 cells, 20% below the plan's estimate of 35,000: the
 solver takes about 16,600 cells, and control, crossings, the broadcast and
 the write buses the rest. Nothing was added or removed to meet either
 estimate.
@@ -436,6 +458,13 @@ estimate.
 The top's width is two partitions and the spine, 2 x 175.4 + 105.3 =
 456.1 um, and its height two partitions and the channel, 2 x 146.5 + 10.9 =
 304.0 um, which is 3:2.
+
+After routing, a threshold-voltage ECO swaps the cells of every path within
+10 ps of the clock at the slow corner from regular to low Vt, and on paths
+that still fail from low to super-low Vt. The twins share footprint and
+pins, so no wire changes. In run 8 it took the partition from +2.7 to
++10.0 ps (421 cells to low Vt) and the top from -18.9 to +10.1 ps (36 cells
+to low and 83 to super-low Vt, 0.2% of the top's cells).
 
 Synthesis aims at 92% of the clock period, because the placed wires of the
 top took about 60 ps more than the synthesis estimate. A partition's port
@@ -452,10 +481,12 @@ power and layout; the project's own scripts check the rest.
 target                                         limit               checked by
 =============================================  ==================  ==============================
 SLVT cells, per level and overall              at most 32%         ``scripts/vt_share.py``
-clock insertion delay over all levels          at most 650 ps      own flat timing
-clock skew over all registers of all levels    at most 120 ps      own flat timing
+clock insertion delay over all levels          at most 650 ps      ``scripts/flat_check.py``
+clock skew over all registers of all levels    at most 120 ps      ``scripts/flat_check.py``
 static IR drop per rail, partition             at most 0.8%        sign-off
 static IR drop per rail, top                   at most 1.6%        sign-off
+static IR drop per rail, flat die              at most 2.4%        ``scripts/flat_ir.py``
+top's share of the flat drop, per rail         at most 1.6%        ``scripts/flat_ir.py``
 table read to every lane register              at most 5 cycles    ``scripts/coef_latency.py``
 tile load, workload                            3,200 cycles        bench goal
 longest iteration, workload                    2,300 cycles        bench goal
@@ -463,9 +494,25 @@ tile, workload                                 12,400 cycles       bench goal
 scan chain length                              700 flops           ``scripts/check_floorplan.py``
 =============================================  ==================  ==============================
 
-The RTL is not frozen yet. Both levels are routed and merged to GDS
-(runs/007_clock_tree_and_routing.rst). The whole sign-off run is the next
-stage of the implementation.
+RTL freeze
+----------
+
+The RTL is frozen at commit df4b84b. The last changes before the freeze were
+made for the first whole sign-off runs (runs/008_first_signoff.rst): the
+reset synchronizers' test bypass became a kit cell (crossing check), and the
+write-port checks moved from the RTL into the partition's unit bench
+(gate-level runs from a random start). A later change of the RTL needs a
+reason from a report, a review or a failing test, entered in
+doc/design_review.rst.
+
+After the freeze, the SRAM simulation models in ``rtl/sim`` gained a
+stuck-at fault that a plusarg switches on, for the bench's BIST failure
+check (commit bc9af10). They are not synthesized, and the design's RTL is
+unchanged.
+
+The die outlines that the 62% starting utilization gave are
+175.41 x 146.54 um for ``rcf_fit`` and 456.08 x 304.02 um for ``rcf_top``
+(the ASAP7 coordinates of the routed DEFs, origin at 0, 0).
 
 Control details
 ---------------

@@ -4,7 +4,8 @@ Runs
 Each row is one run of the flow that decided something. Slack is setup slack
 in func mode at the slow corner with 5% derates and the specification's
 uncertainty: with ideal clocks up to placement (runs 1 to 6), with propagated
-clocks and extracted wires once routed (run 7). Hold is the worst hold slack
+clocks and extracted wires once routed (run 7), and from the sign-off
+command's whole run in runs 8 and 9. Hold is the worst hold slack
 over the slow and fast corners. Up to run 6 the overflow column is the
 placement stage's congestion estimate; run 7 gives the global router's
 overflow and the detailed router's DRC count. Area is the die.
@@ -135,14 +136,65 @@ overflow and the detailed router's DRC count. Area is the die.
      - 138,657
      - :doc:`007_clock_tree_and_routing`
 
+   * - 8
+     - 42ba5e0 [#earlier]_
+     - rcf_fit
+     - sign-off
+     - +7.6
+     - 0
+     - +10.0 (fast)
+     - 0
+     - 0
+     - 25,704
+     - :doc:`008_first_signoff`
+   * - 8
+     - 42ba5e0 [#earlier]_
+     - rcf_top
+     - sign-off
+     - +9.7
+     - 0
+     - +11.3 (fast)
+     - 0
+     - 0
+     - 138,659
+     - :doc:`008_first_signoff`
+   * - 9
+     - 3c7c199
+     - rcf_fit
+     - sign-off
+     - +7.6
+     - 0
+     - +10.0 (fast)
+     - 0
+     - 0
+     - 25,704
+     - :doc:`009_fresh_build_and_flat_drop`
+   * - 9
+     - 13099cc
+     - rcf_top
+     - sign-off
+     - +9.7
+     - 0
+     - +11.3 (fast)
+     - 0
+     - 0
+     - 138,659
+     - :doc:`009_fresh_build_and_flat_drop`
+
 The commit is the one whose files the run used.
 
 .. [#] With the func-mode timing report of 74e0e47.
 .. [#] With the func-mode timing report of 74e0e47.
+.. [#earlier] Of an earlier history, which was not kept. The same files
+   landed as commits df4b84b to 3c7c199, and run 9 repeats the runs on them.
 
-Runs 6 and 7 are the ones that the README and the specification quote. The chain
+Run 9 is the one that the README and the specification quote; the sizes at
+the floorplan still come from run 6. The chain
 change of record 004 decided a sign-off constraint check and did not move
 timing. Sign-off command runs are recorded in :doc:`006_bench_and_mutants`.
 
-The pictures ``rcf_fit_place.png`` and ``rcf_top_place.png`` are the output
-of ``make pictures`` for run 6, scaled to 800 pixels.
+The pictures ``rcf_fit_place.png``, ``rcf_top_place.png``,
+``rcf_fit_routed.png`` and ``rcf_top_routed.png`` are the output of
+``make pictures`` for run 9, scaled to 800 pixels. The files
+``008_signoff_*.txt`` and ``009_signoff_*.txt`` hold the verdict lines of the
+whole sign-off runs, and ``signoff.csv`` the figures that run 9 recorded.

@@ -10,40 +10,47 @@ hardened fit partitions (`rcf_fit`, two lanes each) under a top level
 
 ![rcf_top placed](runs/rcf_top_place.png)
 
-The top level after placement (run 6 of `runs/runs.rst`): the four partition
-abstracts in the corners, the spine with the two table macros, and the M7 to
-M9 power straps.
+The top level after placement (run 9 of `runs/runs.rst`): the four partition
+abstracts in the corners, the spine with the two table macros facing their
+pin channel, and the M7 to M9 power straps. `runs/` also holds both levels
+placed and routed.
 
-**Status: not signed off.** Both levels are placed, clock-tree built, routed
-and merged to GDS by `make`, with positive setup and hold slack at the slow and
-fast corners and no router DRC violation. The whole sign-off run (IR drop,
-DRC and LVS decks, equivalence, crossings) has not run yet; what stands open
-is listed in `signoff/pending`. The kit has no GDS for its SRAM macros, so the
-merged GDS holds them as outlines.
+**Status: not signed off.** `rcf_fit` signs off (`SIGNOFF PASS`, run 9).
+`rcf_top` does not: its static IR drop is above the specification's limit.
+A flat analysis of the whole die (`make flat-ir`) puts the misses in the four
+die corners, which the bump checkerboard leaves 50 to 70 um from the nearest
+bump of one rail. Both figures stand in `signoff/pending`. The RTL is frozen
+at commit df4b84b (see the specification). The kit has no GDS for its SRAM
+macros, so the merged GDS holds them as outlines with pin labels.
 
 ## Targets and results
 
-Figures from runs 6 (placement, commit 6de1a6d) and 7 (routed, commit 2b39a87) of `runs/runs.rst` and the bench run of the same RTL.
+Figures from run 9 of `runs/runs.rst` (flow and sign-off runs of commits 3c7c199 to 13099cc, bench and mutants of bc9af10) and the bench run of the same RTL.
 
 | target | limit | rcf_fit | rcf_top | source |
 |---|---|---|---|---|
-| setup slack, func, slow corner, placement | at least -37 ps at this stage | +12.3 ps | +9.1 ps | placement report, run 6 |
-| setup slack, routed, slow corner | none failing | +12.0 ps | +2.3 ps (+3.8 ps flat) | route report, run 7 |
-| hold slack, routed, fast corner | none failing | +11.7 ps | +11.3 ps (flat) | route report, run 7 |
-| router DRC violations, overflow | 0 | 0, 0 | 0, 0 | route report, run 7 |
-| cells after synthesis | about 75,000 / 35,000 | 73,416 | 28,135 | synthesis report |
+| sign-off run | SIGNOFF PASS | PASS | OPEN (ir pending) | `signoff run`, `runs/009_signoff_*.txt` |
+| setup slack, all modes and corners | at least 0 | +7.6 ps | +9.7 ps | sign-off `slack` |
+| hold slack, all modes and corners | at least 0 | +10.0 ps | +11.3 ps | sign-off `slack` |
+| flat setup / hold slack, both levels | at least 0 | | +8.0 / +10.0 ps | `scripts/flat_check.py` |
+| router DRC violations, overflow | 0 | 0, 0 | 0, 0 | route report, sign-off `routing` |
+| DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs` |
+| static IR drop per rail | 0.8% / 1.6% | 0.66% | 3.02% VDD, 2.62% VSS (pending) | sign-off `ir` |
+| static drop of the die, flat, per rail | 2.4% | | 2.33% VDD, 2.70% VSS (pending) | `make flat-ir` |
+| top's share of the flat drop, per rail | 1.6% | | 2.20% VDD, 2.57% VSS (pending) | `make flat-ir` |
+| power at the virus workload | | 74.3 mW | 314.9 mW (whole die) | sign-off `power` |
+| cells after synthesis | about 75,000 / 35,000 | 73,416 | 28,009 | synthesis report |
 | utilization at the floorplan | 62% | 62.6% | n/a | `scripts/check_floorplan.py` |
-| SLVT share of cells | at most 32% | 0% | 0% (0% overall) | `scripts/vt_share.py` |
+| SLVT share of cells | at most 32% | 0% | 0.2% (0.0% overall) | `scripts/vt_share.py` |
 | table read to every lane register | at most 5 cycles | 5 | 5 | `scripts/coef_latency.py` |
 | tile load, workload | at most 3,200 cycles | | 3,135 | bench, `+test=virus` |
 | longest iteration, workload | at most 2,300 cycles | | 2,255 | bench, `+test=virus` |
 | tile, workload | at most 12,400 cycles | | 12,168 | bench, `+test=virus` |
-| scan chain length | at most 700 flops | 322 | 436 | `scripts/check_floorplan.py` |
-| channel width at the top | at most 12 um | | 10.9 um | `scripts/check_floorplan.py` |
-| clock insertion delay, all levels | at most 650 ps | | 551 to 591 ps | `make flat-top`, run 7 |
-| clock skew, all levels | at most 120 ps | | 39.8 ps | `make flat-top`, run 7 |
-| static IR drop per rail | 0.8% / 1.6% | not yet run | not yet run | sign-off |
-| sign-off run (timing, DRC, LVS) | SIGNOFF PASS | not yet run | not yet run | sign-off |
+| scan chain length | at most 700 flops | 322 | 436 | `scripts/check_floorplan.py`, `scripts/scan_flush.py` |
+| clock insertion delay, all levels | at most 650 ps | | 586.4 to 611.9 ps (slow) | `scripts/flat_check.py` |
+| clock skew, all levels | at most 120 ps | | 25.5 ps (slow), 16.9 ps (fast) | `scripts/flat_check.py` |
+| coverage, lines / branches | 90% | 99.6% / 99.3% | 95.6% / 90.9% | sign-off `coverage` |
+| mutants caught, all / control | 85% / 70% | 93% / 85% | 86.7% / 75% | sign-off `mutants` |
 
 ## Running the checks
 
@@ -53,14 +60,30 @@ The test command, which CI runs as well:
 
 It runs the model's tests, the sign-off command's lock, design, bench and
 coverage checks and its mutation test at both levels, the flow to GDS at both
-levels with flat timing and pictures, the sign-off command's early run on each placed
-layout, and the project's own checks (floorplan and scan targets, coefficient
-latency, threshold-voltage share, four-state reset check). It ends with a line
-`N passed, M failed`; logs are in `build/checks/`.
+levels (synthesis, floorplan, placement with scan, clock trees, routing, the
+threshold-voltage ECO, GDS merge, views, flat timing and pictures), the
+equivalence check of each level's final netlist against its RTL, the sign-off
+command's early run on each placed layout, and the project's own checks
+(floorplan and scan targets, routed DRC and slack against the pending list,
+flat timing over every mode and corner, coefficient latency,
+threshold-voltage share, four-state reset check, scan flush of both final
+netlists). It ends with a line `N passed, M failed`; logs are in
+`build/checks/`. The whole sign-off runs are not part of it, since each takes
+up to half an hour and 36 GB. Run them with
+
+    make signoff
+
+which builds both levels to GDS, runs `signoff run` on `rcf_fit` and then on
+`rcf_top`, and then the equivalence checks, the own checks and the flat
+static drop of the die (`make flat-ir`, which reads the per-instance power of
+both sign-off runs). Its sign-off checks pass only on `SIGNOFF PASS`; add
+`SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`. The results stand in
+`runs/`.
 
 Other targets: `make place` (both levels to placement), `make route`
-(clock trees, routing, flat timing), `make gds`, `make fit`, `make top`,
-`make pictures`, `make unit-tests`, `make flow-summary`.
+(clock trees, routing, ECO, views, flat timing), `make equivalence`,
+`make scan-flush`, `make own-checks`, `make flat-ir`, `make gds`, `make fit`,
+`make top`, `make pictures`, `make unit-tests`, `make flow-summary`.
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files, and a stage reruns only when the content of its inputs
 changes.
