@@ -3,7 +3,7 @@ Fresh build, repeated sign-off and the flat static drop
 
 The flow and both whole sign-off runs were repeated from an empty build
 folder on a new machine, on the files that landed as commits df4b84b to
-13099cc. The run also adds a flat static-drop analysis of the whole die,
+254f684. The run also adds a flat static-drop analysis of the whole die,
 which shows that the top's drop miss is real and where it comes from.
 
 Rebuild and sign-off
@@ -28,11 +28,9 @@ coverage, lines/branches   99.6% / 99.3%           95.6% / 90.9%
 mutants, all/control       93.3% / 85%             83.3% / 75%
 =========================  ======================  =========================
 
-The verdict lines are in ``009_signoff_rcf_fit.txt`` and
-``009_signoff_rcf_top.txt``, the recorded figures in ``signoff.csv``. The
-partition's run took 47 minutes and the top's 62, longer than in
-run 8 because the machine ran the flat analysis below and a clean-clone
-``make check`` at the same time.
+The recorded figures are in ``signoff.csv``. The partition's run took 47
+minutes and the top's 62, longer than in run 8, because the machine ran the
+flat analysis below and a clean-clone ``make check`` at the same time.
 
 BIST failure test
 -----------------
@@ -67,6 +65,12 @@ coverage, lines/branches   95.6% / 90.9%      95.6% / 90.9%
 bench, gatesim             pass               pass
 =========================  =================  =================
 
+A last whole run of the top on commit 254f684, with the new bench and the
+new pending list, ended ``SIGNOFF OPEN rcf_top (not signed off): 29 passed;
+open: ir`` in 64 minutes. Its ``record`` check found all 18 main figures
+within 2% of ``signoff.csv``. Its verdict lines replace the earlier run's in
+``009_signoff_rcf_top.txt``.
+
 The four survivors of the whole design are partition 1's unused
 ``selected_valid`` (the partitions run in lockstep and the top reads
 partition 0's), a sweep start four cycles earlier (``settle_count``, still
@@ -99,8 +103,8 @@ ideal supplies.
 ============================  ===============  ===============  ==========
 figure                        VDD              VSS              limit
 ============================  ===============  ===============  ==========
-drop of the die, flat         2.33%     2.70%     2.4%
-top's share, flat             2.20%     2.57%     1.6%
+drop of the die, flat         2.33%            2.70%            2.4%
+top's share, flat             2.20%            2.57%            1.6%
 top's drop, sign-off          3.02%            2.62%            1.6%
 ============================  ===============  ===============  ==========
 
@@ -124,14 +128,31 @@ in those corners are the worst loads (``u_banks.u_bank4`` of ``u_fit2`` on
 VSS and of ``u_fit3`` on VDD).
 
 The sign-off figures lie 0.8 points above the flat top share on VDD and
-0.05 points on VSS, which is what the partition model adds. The pending row ``rcf_top:ir`` now
-gives this cause, and the flat check stands in ``signoff/pending`` as its
-own miss (``flat_ir``).
+0.05 points on VSS, which is what the partition model adds. The pending row
+``rcf_top:ir`` now gives this cause, and the flat check stands in
+``signoff/pending`` as its own miss (``flat_ir``).
 
 Every corner of a checkerboard holds a bump of one rail only, whatever the
-array's size, so the remedy lies in the top's M8 and M9 plan: corner windows
-in which most straps belong to the rail without a corner bump. The straps
-are already at the kit's widest. The remedy was not tried in this run.
+array's size, so a remedy lies in the top's M8 and M9 plan: corner windows
+in which more straps belong to the rail without a corner bump. The straps
+are already at the kit's widest. A scratch copy of the flat analysis tried
+this on the database alone (not in the flow, and with no DRC check): in a
+70 x 60 um window at each corner, the other rail's M8 and M9 straps were
+given to the short rail, except those within 10 um of the corner bump, with
+new vias at their crossings.
+
+========================================  ===============  ===============
+window straps given to the short rail     die VDD / VSS    top share
+========================================  ===============  ===============
+none (the landed layout)                  2.33% / 2.70%    2.20% / 2.57%
+every second one                          2.03% / 2.37%    1.90% / 2.24%
+all                                       1.84% / 2.20%    1.71% / 2.07%
+========================================  ===============  ===============
+
+Both die figures then pass, but the top's share still misses 1.6% on both
+rails, and the other rail's drop in each window rises from about 6 to
+12 mV. The corner SRAMs stay the worst loads. The windows alone do not
+close the item.
 
 Own checks on bad inputs
 ------------------------
@@ -163,9 +184,16 @@ check                 bad input                                   result
 The floorplan check failed on the real partition in run 3. Each check also
 passed on the real input in ``make check``, except ``flat_ir.py``.
 
-Not run
--------
+CI and what was not run
+-----------------------
 
-The unit tests (``make unit-tests``) were not run. The DRC deck ran on its
-sample of windows (54 of 270 in the partition, 286 of 1,426 at the top), as
-the sign-off command does for dies of this size.
+``.ci/run`` in a clean clone of commit 254f684, with an empty ``HOME``,
+ended ``19 passed, 0 failed`` in 38.7 minutes, the top's mutation test
+passing with no pending row.
+
+``make signoff`` was not run as one command: its parts were (the flow in
+``make check``, each level's whole sign-off run, ``make flat-ir`` and the
+own checks). The DRC deck ran on its sample of windows (54 of 270 in the
+partition, 286 of 1,426 at the top), as the sign-off command does for dies
+of this size; the other windows were not checked. The unit tests
+(``make unit-tests``) passed.

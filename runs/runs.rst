@@ -170,7 +170,7 @@ overflow and the detailed router's DRC count. Area is the die.
      - 25,704
      - :doc:`009_fresh_build_and_flat_drop`
    * - 9
-     - 13099cc
+     - 254f684
      - rcf_top
      - sign-off
      - +9.7

@@ -25,7 +25,9 @@ macros, so the merged GDS holds them as outlines with pin labels.
 
 ## Targets and results
 
-Figures from run 9 of `runs/runs.rst` (flow and sign-off runs of commits 3c7c199 to 13099cc, bench and mutants of bc9af10) and the bench run of the same RTL.
+Figures from run 9 of `runs/runs.rst`: the flow of commit 3c7c199, the
+partition's sign-off run on it, the top's last sign-off run on commit 254f684,
+and the bench run of the same RTL.
 
 | target | limit | rcf_fit | rcf_top | source |
 |---|---|---|---|---|
