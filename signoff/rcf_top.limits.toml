@@ -86,3 +86,8 @@ max = 2300
 [[goal]]
 figure = "bench_tile_cycles"
 max = 12400
+
+# Outline of four partitions and the spine at 3:2, fixed at RTL freeze
+[[goal]]
+figure = "die_area_um2"
+max = 139000
