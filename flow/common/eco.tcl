@@ -51,7 +51,7 @@ proc swap_near_paths {from to slack_max} {
         }
         set master [[$inst getMaster] getName]
         if {![regexp "^(.*)_ASAP7_75t_${from}\$" $master -> base] || [regexp {^(DFF|SDF|ICG|DHL|DLL|TAP|FILL|DECAP)} $base]
-            || [string match clk* $name]} {
+            || [string match clk* $name] || [$inst isDoNotTouch]} {
           continue
         }
         set twin [$db findMaster ${base}_ASAP7_75t_$to]

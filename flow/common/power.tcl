@@ -37,6 +37,7 @@ proc build_block_grid {} {
 proc build_top_grid {} {
   global rail_width m5_width m5_spacing m5_pitch m6_width m6_spacing m6_pitch macro_m5_pitch
   global m7_width m7_spacing m7_pitch m8_width m8_spacing m8_pitch m9_width m9_spacing m9_pitch
+  global part_m7_spacing part_m7_pitch
   global macro_halo partition_master table_master bump_pitch
   connect_supplies
 
@@ -61,9 +62,18 @@ proc build_top_grid {} {
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-  # Partitions join from M7 onto their M6 pins
+  # Dense M7 over the partitions
+  # The top routes no signal over a partition, so its M7 there carries power
+  # alone, at the widest strap the layer has. One pair straddles the
+  # partition's centre line in every orientation.
   define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partition_master
+  set part_master [[ord::get_db] findMaster $partition_master]
+  set part_centre [expr {[$part_master getWidth] / 2.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set part_offset [expr {fmod($part_centre - ($m7_width + $part_m7_spacing) / 2.0, $part_m7_pitch)}]
+  add_pdn_stripe -grid partitions -layer M7 -width $m7_width -spacing $part_m7_spacing \
+    -pitch $part_m7_pitch -offset $part_offset
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid partitions -layers {M7 M8}
 
   define_pdn_grid -name sram -voltage_domains CORE -macro -cells $table_master \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
@@ -72,6 +82,63 @@ proc build_top_grid {} {
   add_pdn_connect -grid sram -layers {M5 M6}
 
   pdngen
+  remove_stacked_vias V6
+}
+
+# Remove vias that overlap a larger via of their net
+# Where an M8 strap straddles a partition's edge, the partitions' grid
+# stretches its M7 straps into the channel to land the V7 array, and its
+# M6-to-M7 rule then adds narrow arrays beside the core grid's own at the
+# channel's M6 straps. Their cuts stand too close to the full array's.
+proc remove_stacked_vias {cut_layer} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach net_name {VDD VSS} {
+    set vias {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          continue
+        }
+        set via [$box getBlockVia]
+        if {$via eq "NULL" || [[$via getBottomLayer] getName] ne [regsub {^V} $cut_layer M]} {
+          continue
+        }
+        lappend vias [list $box [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]]
+      }
+    }
+    # Keep the larger arrays first, in 2 um buckets
+    set vias [lsort -integer -decreasing -index 1 $vias]
+    set step 2000
+    set kept [dict create]
+    foreach entry $vias {
+      lassign $entry box area
+      set column [expr {[$box xMin] / $step}]
+      set row [expr {[$box yMin] / $step}]
+      set overlaps 0
+      foreach dx {-1 0 1} {
+        foreach dy {-1 0 1} {
+          set key [list [expr {$column + $dx}] [expr {$row + $dy}]]
+          if {![dict exists $kept $key]} {
+            continue
+          }
+          foreach other [dict get $kept $key] {
+            if {[$box xMin] < [$other xMax] && [$other xMin] < [$box xMax]
+                && [$box yMin] < [$other yMax] && [$other yMin] < [$box yMax]} {
+              set overlaps 1
+            }
+          }
+        }
+      }
+      if {$overlaps} {
+        odb::dbSBox_destroy $box
+        incr removed
+      } else {
+        dict lappend kept [list $column $row] $box
+      }
+    }
+  }
+  puts "power: removed $removed $cut_layer arrays that overlapped a larger one"
 }
 
 # Centre the bump array on the die

@@ -33,21 +33,20 @@ proc global_overflow {stage} {
 }
 
 # Add tracks under the pins of mirrored blocks
-# A block that is mirrored about x has its pins off the die's horizontal
-# tracks whenever its height is no whole number of track pitches. Such a
-# block gets a second set of tracks over its own height, in step with its
-# pins, so that the router can reach them.
-proc add_block_pin_tracks {layer_name} {
+# A block that is mirrored about x has its pins on the die's horizontal
+# tracks only if the floorplan sized the die for it. A pin off the tracks
+# would need tracks of its own, so it stops the flow here.
+proc check_block_pin_tracks {layer_name} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
   lassign [$grid getGridPatternY 0] origin count step
-  set added 0
+  set off 0
+  set pins 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
-    set offsets {}
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND}} {
         continue
@@ -57,32 +56,21 @@ proc add_block_pin_tracks {layer_name} {
         if {[$shape_layer getName] ne $layer_name} {
           continue
         }
+        incr pins
         set centre [expr {([$box yMin] + [$box yMax]) / 2}]
-        set offset [expr {($centre - $origin) % $step}]
-        if {$offset != 0 && $offset ni $offsets} {
-          lappend offsets $offset
+        if {($centre - $origin) % $step != 0} {
+          incr off
+          if {$off <= 5} {
+            puts "flow: [$inst getName]/[[$iterm getMTerm] getName] is off the $layer_name tracks at y $centre"
+          }
         }
       }
-    }
-    set bbox [$inst getBBox]
-    foreach offset $offsets {
-      set first [expr {$origin + $offset + (([$bbox yMin] - $origin - $offset + $step - 1) / $step) * $step}]
-      set known 0
-      for {set index 0} {$index < [$grid getNumGridPatternsY]} {incr index} {
-        if {[lindex [$grid getGridPatternY $index] 0] == $first} {
-          set known 1
-        }
-      }
-      if {$known} {
-        continue
-      }
-      set lines [expr {([$bbox yMax] - $first) / $step + 1}]
-      $grid addGridPatternY $first $lines $step
-      incr added
-      puts "flow: [$inst getName] gets $lines $layer_name tracks [expr {$offset / 1000.0}] um off the grid"
     }
   }
-  return $added
+  puts "flow: $pins block pins on $layer_name, $off off the tracks"
+  if {$off > 0} {
+    error "flow: $off block pins are off the $layer_name tracks"
+  }
 }
 
 # Route in detail and count what is left

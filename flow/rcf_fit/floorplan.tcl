@@ -65,7 +65,7 @@ proc macro_size {name} {
 # is mirrored to face east. North row macros are flipped as well, so that
 # both rows keep their pins in the same order from the core edge.
 proc place_pairs {pairs indexes row} {
-  global core_x0 core_y0 core_y1 pin_channel pair_gap
+  global core_x0 core_y0 core_y1 pin_channel pair_gap m5_pitch
   set x $core_x0
   foreach index $indexes {
     lassign [lindex $pairs $index] west east
@@ -80,7 +80,12 @@ proc place_pairs {pairs indexes row} {
       set x [expr {$x + $west_width + $pin_channel}]
       place_macro -macro_name $east -location [list $x $core_y0] -orientation R0
     }
+    # Start the next pair a whole number of M5 pitches after the first, so
+    # that every channel holds the same two strap pairs. A channel holds the
+    # macros' pins and their busiest logic, and with one pair it dropped
+    # 0.84% at virus power.
     set x [expr {$x + $east_width + $pair_gap}]
+    set x [expr {$core_x0 + ceil(($x - $core_x0) / $m5_pitch - 1e-6) * $m5_pitch}]
   }
   puts "floorplan: $row row ends at x $x"
 }

@@ -10,14 +10,18 @@ set clock_layers M4-M6
 
 # Macros
 # Each pair faces its pins into a shared channel; the backs of two pairs
-# stand a small gap apart. Pairs are listed west to east.
+# stand at least a small gap apart. Pairs are listed west to east.
+# Every pair stands on the north edge. The partition's south-west corner is a
+# die corner in every orientation, and the bumps feed it worst, while the
+# north edge faces the die's horizontal centre line. The capture pair, the
+# tallest, stands at the west end, away from the pins.
 set bank_master fakeram7_256x32
 set capture_master fakeram_256x128
 set macro_halo 1.08
 set pin_channel 10.8
-set pair_gap 2.16
-set north_pairs {0 1}
-set south_pairs {2 3 4}
+set pair_gap 1.9
+set north_pairs {4 0 1 2 3}
+set south_pairs {}
 
 # Pins
 set pin_edge right

@@ -16,8 +16,9 @@ set_kit_parasitics
 set_dont_use [flow_setting PNR_DONT_USE]
 
 # Size the die from the partition
-# Two partitions and their channel set the height, rounded up to whole rows,
-# and the spine takes what the 3:2 width leaves between the partitions.
+# Two partitions and at least the channel set the height, rounded up to whole
+# rows that also keep the mirrored partitions' pins on track, and the spine
+# takes what the 3:2 width leaves between the partitions.
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set partition [[ord::get_db] findMaster $partition_master]
 set part_width [expr {[$partition getWidth] / double($dbu)}]
@@ -30,7 +31,15 @@ foreach library [[ord::get_db] getLibs] {
 }
 set row_height [expr {[$row_site getHeight] / double($dbu)}]
 set site_width [expr {[$row_site getWidth] / double($dbu)}]
-set die_height [expr {ceil((2 * $part_height + $partition_channel) / $row_height) * $row_height}]
+set rows [expr {int(ceil((2 * $part_height + $partition_channel) / $row_height))}]
+while {1} {
+  set die_height [expr {$rows * $row_height}]
+  set misfit [expr {fmod($die_height - 2 * $pin_track_offset + 1e-6, $pin_track_pitch)}]
+  if {$misfit < 2e-6} {
+    break
+  }
+  incr rows
+}
 set die_width [expr {ceil($die_height * $die_width_over_height / $site_width) * $site_width}]
 set channel [expr {$die_height - 2 * $part_height}]
 set spine [expr {$die_width - 2 * $part_width}]

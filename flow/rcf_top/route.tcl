@@ -41,7 +41,7 @@ global_route -end_incremental
 check_placement -verbose
 
 # Route in detail
-add_block_pin_tracks M4
+check_block_pin_tracks M4
 set drc [route_in_detail route]
 puts "flow: $drc router DRC violations"
 

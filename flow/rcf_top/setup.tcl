@@ -2,7 +2,12 @@
 
 # Floorplan
 set die_width_over_height 1.5
-set partition_channel 10.8
+set partition_channel 10.2
+# The north partitions are mirrored, so their M4 pins land on the top's M4
+# tracks only where the die height less twice the track offset is a whole
+# number of track pitches.
+set pin_track_pitch 0.048
+set pin_track_offset 0.012
 set core_margin 1.08
 set site asap7sc7p5t
 set signal_layers M2-M7
@@ -41,6 +46,9 @@ set macro_m5_pitch 2.16
 set m7_width 0.544
 set m7_spacing 0.5
 set m7_pitch 10.8
+# Over the partitions M7 is the only path from M8 down to their M6 pins.
+set part_m7_spacing 0.176
+set part_m7_pitch 1.44
 # M8 and M9 carry the partitions' current from the bumps at 0.4 ohm a
 # square, so their pairs stand at the widest strap (2 um) and cover two
 # thirds of the die.

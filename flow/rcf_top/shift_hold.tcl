@@ -50,7 +50,7 @@ detailed_placement
 global_route -end_incremental
 
 # Route the changes and fill again
-add_block_pin_tracks M4
+check_block_pin_tracks M4
 set drc [route_in_detail route_shift]
 fill_rows [flow_setting VT_TAGS]
 check_placement -verbose
