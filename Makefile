@@ -496,20 +496,27 @@ scan-flush-%: $(BUILD)/%/eco.odb $(FIT)/eco.odb
 # It stands in for the top's drop check, whose solver loads each partition at
 # one node a strap (signoff/pending).
 IR_SOLVER   ?= openroad
-FLAT_IR_DIR := $(TOP)/flat_ir
-FLAT_IR_ENV  = TOP_DEF=$(TOP)/eco.def BLOCK_DEF=$(FIT)/eco.def BLOCK_LEF=$(FIT)/routed_views/rcf_fit.lef \
-               ECO_FAST_LEF=$(ECO_FAST_LEF) TOP_POWER=$(SIGNOFF_OUT)/rcf_top/ir/VDD.tcl \
-               BLOCK_POWER=$(SIGNOFF_OUT)/rcf_fit/ir/VDD.tcl SOURCES=$(FLAT_IR_DIR)/sources.tcl \
-               FLAT_IR_DIR=$(FLAT_IR_DIR) SUPPLY_VOLTS=0.7
+FLAT_IR_DIR ?= $(TOP)/flat_ir
+FLAT_IR_TOP_DEF     ?= $(TOP)/eco.def
+FLAT_IR_BLOCK_DEF   ?= $(FIT)/eco.def
+FLAT_IR_BLOCK_LEF   ?= $(FIT)/routed_views/rcf_fit.lef
+FLAT_IR_TOP_POWER   ?= $(SIGNOFF_OUT)/rcf_top/ir/VDD.tcl
+FLAT_IR_BLOCK_POWER ?= $(SIGNOFF_OUT)/rcf_fit/ir/VDD.tcl
+FLAT_IR_BLOCK_IR    ?= $(SIGNOFF_OUT)/rcf_fit/ir
+FLAT_IR_CONFIG      ?= $(ROOT)/signoff/rcf_top.toml
+FLAT_IR_ENV  = TOP_DEF=$(FLAT_IR_TOP_DEF) BLOCK_DEF=$(FLAT_IR_BLOCK_DEF) BLOCK_LEF=$(FLAT_IR_BLOCK_LEF) \
+               ECO_FAST_LEF=$(ECO_FAST_LEF) TOP_POWER=$(FLAT_IR_TOP_POWER) \
+               BLOCK_POWER=$(FLAT_IR_BLOCK_POWER) SOURCES=$(FLAT_IR_DIR)/sources.tcl \
+               FLAT_IR_DIR=$(FLAT_IR_DIR) SUPPLY_VOLTS=0.7 QT_QPA_PLATFORM=offscreen
 
 .PHONY: flat-ir
 flat-ir:
 	@mkdir -p $(FLAT_IR_DIR)
-	@$(RUN_CHECK) flat-ir sh -c 'python3 $(ROOT)/scripts/flat_ir.py sources $(ROOT)/signoff/rcf_top.toml \
-	  $(FLAT_IR_DIR)/sources.tcl && env $(FLAT_IR_ENV) $(IR_SOLVER) -no_init -no_splash -threads $(NUM_THREADS) \
+	@$(RUN_CHECK) flat-ir sh -c 'python3 $(ROOT)/scripts/flat_ir.py sources $(FLAT_IR_CONFIG) \
+	  $(FLAT_IR_DIR)/sources.tcl && env $(FLAT_IR_ENV) $(IR_SOLVER) -gui -no_init -no_splash -threads $(NUM_THREADS) \
 	  -exit $(ROOT)/flow/rcf_top/flat_ir.tcl > $(FLAT_IR_DIR)/flat_ir.log 2>&1 && \
 	  grep "^flat_ir:" $(FLAT_IR_DIR)/flat_ir.log && \
-	  python3 $(ROOT)/scripts/flat_ir.py check $(FLAT_IR_DIR) $(SIGNOFF_OUT)/rcf_fit/ir'
+	  python3 $(ROOT)/scripts/flat_ir.py check $(FLAT_IR_DIR) $(FLAT_IR_BLOCK_IR)'
 
 # Unit tests of single units, outside CI
 unit-tests:

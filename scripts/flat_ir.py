@@ -32,6 +32,46 @@ def write_sources(args):
     args.out.write_text("\n".join(lines) + "\n")
 
 
+def read_sources(path):
+    try:
+        config = tomllib.loads(path.read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        fail(f"cannot read {path}: {error}")
+    sources = config.get("power", {}).get("sources", {})
+    for rail in RAILS:
+        if not sources.get(rail):
+            fail(f"{path} gives no power.sources.{rail}")
+    return sources
+
+
+def bumps(args):
+    """Compare the configuration's bump points with the floorplan's, or copy them."""
+    wanted = read_sources(args.floorplan)
+    given = read_sources(args.config)
+    def points(sources, rail):
+        return sorted((layer, round(x, 3), round(y, 3)) for layer, x, y in sources[rail])
+
+    same = all(points(given, rail) == points(wanted, rail) for rail in RAILS)
+    if same:
+        print(f"flat_ir: PASS {args.config} holds the floorplan's {len(wanted['VDD'])} + "
+              f"{len(wanted['VSS'])} bump points")
+        return 0
+    if not args.write:
+        print(f"flat_ir: FAIL {args.config} does not hold the bump points of {args.floorplan}; "
+              f"run scripts/flat_ir.py bumps --write")
+        return 1
+    lines = args.config.read_text().splitlines()
+    for rail in RAILS:
+        body = ", ".join(f'["{layer}", {x:.3f}, {y:.3f}]' for layer, x, y in wanted[rail])
+        index = [n for n, line in enumerate(lines) if line.startswith(f"sources.{rail} = ")]
+        if len(index) != 1:
+            fail(f"{args.config} has no single sources.{rail} line")
+        lines[index[0]] = f"sources.{rail} = [{body}]"
+    args.config.write_text("\n".join(lines) + "\n")
+    print(f"flat_ir: {args.config} now holds the bump points of {args.floorplan}")
+    return 0
+
+
 def read_voltages(path):
     """Return each instance's voltage, by name without escapes."""
     if not path.exists():
@@ -104,7 +144,13 @@ def main():
     judge.add_argument("--volts", type=float, default=0.7)
     judge.add_argument("--die-limit", type=float, default=2.4, help="drop of the die, percent")
     judge.add_argument("--top-limit", type=float, default=1.6, help="the top's share, percent")
+    copy = commands.add_parser("bumps", help="compare or copy the floorplan's bump points")
+    copy.add_argument("config", type=Path, help="sign-off configuration with [power] sources")
+    copy.add_argument("floorplan", type=Path, help="bump points that the top floorplan wrote")
+    copy.add_argument("--write", action="store_true", help="copy them into the configuration")
     args = parser.parse_args()
+    if args.command == "bumps":
+        return bumps(args)
     if args.command == "sources":
         write_sources(args)
         return 0

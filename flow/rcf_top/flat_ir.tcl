@@ -193,8 +193,19 @@ foreach net_name {VDD VSS} {
   puts "flat_ir: $net_name fed at [llength [dict get $bump_points $net_name]] points"
 }
 
-# Solve each rail
+# Solve each rail and dump its drop per layer
+# The drop maps come from the viewer's heat map, so this script runs with the
+# viewer started off-screen. Bins are half a micron, so that a bin holds the
+# nodes of one strap crossing.
 foreach net_name {VDD VSS} {
+  gui::set_heatmap IRDrop Net $net_name
   analyze_power_grid -net $net_name -voltage_file [file join $out_dir $net_name.voltage.csv]
+  gui::set_heatmap IRDrop GridX 0.5
+  gui::set_heatmap IRDrop GridY 0.5
+  foreach layer {M1 M2 M5 M6 M7 M8 M9} {
+    gui::set_heatmap IRDrop Layer $layer
+    gui::set_heatmap IRDrop rebuild
+    gui::dump_heatmap IRDrop [file join $out_dir ${net_name}_$layer.csv]
+  }
 }
 puts "flat_ir: done"
