@@ -389,16 +389,24 @@ RUN_CHECK     = $(ROOT)/scripts/run_check.sh $(BUILD)/checks
 .PHONY: check checks-begin flow model-test bench mutants early own-checks scan-flush equivalence unit-tests signoff-early-% signoff-bench-% signoff-mutants-%
 
 # The CI entry: every check below, then one closing count
+# The sign-off command's RTL checks of each level need no layout, so they run
+# beside the flow, in three streams.
 check: checks-begin
+	-@$(MAKE) --no-print-directory -j3 check-rtl-rcf_fit check-rtl-rcf_top check-layout
+	@$(ROOT)/scripts/run_check.sh --summary $(BUILD)/checks
+
+.PHONY: check-layout $(foreach level,$(LEVELS),check-rtl-$(level))
+$(foreach level,$(LEVELS),check-rtl-$(level)): check-rtl-%:
+	-@$(MAKE) --no-print-directory signoff-bench-$*
+	-@$(MAKE) --no-print-directory signoff-mutants-$*
+
+check-layout:
 	-@$(MAKE) --no-print-directory model-test
-	-@$(MAKE) --no-print-directory bench
 	-@$(MAKE) --no-print-directory flow
 	-@$(MAKE) --no-print-directory equivalence
 	-@$(MAKE) --no-print-directory early
 	-@$(MAKE) --no-print-directory own-checks
 	-@$(MAKE) --no-print-directory scan-flush
-	-@$(MAKE) --no-print-directory mutants
-	@$(ROOT)/scripts/run_check.sh --summary $(BUILD)/checks
 
 checks-begin:
 	@rm -rf $(BUILD)/checks
