@@ -2,10 +2,14 @@
 include = "signoff/rcf_fit.limits.toml"
 design = "designs/rcf_fit.json"
 
+# Build folder, which -D build=PATH points elsewhere
+[vars]
+build = "build"
+
 [files]
-synth = "build/rcf_fit/synth/rcf_fit.v"
-def = "build/rcf_fit/eco.def"
-gds = "build/rcf_fit/rcf_fit.gds"
+synth = "$build/rcf_fit/synth/rcf_fit.v"
+def = "$build/rcf_fit/eco.def"
+gds = "$build/rcf_fit/rcf_fit.gds"
 
 # Memories
 [[macro]]

@@ -2,10 +2,14 @@
 include = "signoff/rcf_top.limits.toml"
 design = "designs/rcf_top.json"
 
+# Build folder, which -D build=PATH points elsewhere
+[vars]
+build = "build"
+
 [files]
-synth = "build/rcf_top/synth/rcf_top.v"
-def = "build/rcf_top/eco.def"
-gds = "build/rcf_top/rcf_top.gds"
+synth = "$build/rcf_top/synth/rcf_top.v"
+def = "$build/rcf_top/eco.def"
+gds = "$build/rcf_top/rcf_top.gds"
 
 # Memories and partitions
 [[macro]]
@@ -18,9 +22,9 @@ model = ["rtl/sim/fakeram_256x128.v"]
 
 [[macro]]
 name = "rcf_fit"
-lef = "build/rcf_fit/routed_views/rcf_fit.lef"
-gds = "build/rcf_fit/rcf_fit.gds"
-lib = { slow = "build/rcf_fit/routed_views/rcf_fit_slow.lib", typical = "build/rcf_fit/routed_views/rcf_fit_typical.lib", fast = "build/rcf_fit/routed_views/rcf_fit_fast.lib" }
+lef = "$build/rcf_fit/routed_views/rcf_fit.lef"
+gds = "$build/rcf_fit/rcf_fit.gds"
+lib = { slow = "$build/rcf_fit/routed_views/rcf_fit_slow.lib", typical = "$build/rcf_fit/routed_views/rcf_fit_typical.lib", fast = "$build/rcf_fit/routed_views/rcf_fit_fast.lib" }
 
 # Modes
 [[mode]]
@@ -141,8 +145,9 @@ reason = "the AHB-Lite slave takes each beat alone, so SEQ is handled as NONSEQ 
 # A bump's 16 um pad lands on every M9 strap of its net under it, with points
 # at its centre and a quarter pad above and below. The lists below are a copy
 # of build/rcf_top/power_sources.toml, which the top floorplan writes
-# (flow/common/power.tcl); copy it again when the grid changes.
+# (flow/common/power.tcl). Copy them with scripts/flat_ir.py bumps --write
+# when the grid changes; make own-checks compares the two.
 [power]
 workload = "test=virus"
-sources.VDD = [["M9", 23.435, 23.010], ["M9", 23.435, 27.010], ["M9", 23.435, 31.010], ["M9", 29.685, 23.010], ["M9", 29.685, 27.010], ["M9", 29.685, 31.010], ["M9", 35.935, 23.010], ["M9", 35.935, 27.010], ["M9", 35.935, 31.010], ["M9", 123.435, 23.010], ["M9", 123.435, 27.010], ["M9", 123.435, 31.010], ["M9", 129.685, 23.010], ["M9", 129.685, 27.010], ["M9", 129.685, 31.010], ["M9", 135.935, 23.010], ["M9", 135.935, 27.010], ["M9", 135.935, 31.010], ["M9", 223.435, 23.010], ["M9", 223.435, 27.010], ["M9", 223.435, 31.010], ["M9", 229.685, 23.010], ["M9", 229.685, 27.010], ["M9", 229.685, 31.010], ["M9", 235.935, 23.010], ["M9", 235.935, 27.010], ["M9", 235.935, 31.010], ["M9", 323.435, 23.010], ["M9", 323.435, 27.010], ["M9", 323.435, 31.010], ["M9", 329.685, 23.010], ["M9", 329.685, 27.010], ["M9", 329.685, 31.010], ["M9", 335.935, 23.010], ["M9", 335.935, 27.010], ["M9", 335.935, 31.010], ["M9", 423.435, 23.010], ["M9", 423.435, 27.010], ["M9", 423.435, 31.010], ["M9", 429.685, 23.010], ["M9", 429.685, 27.010], ["M9", 429.685, 31.010], ["M9", 435.935, 23.010], ["M9", 435.935, 27.010], ["M9", 435.935, 31.010], ["M9", 73.435, 73.010], ["M9", 73.435, 77.010], ["M9", 73.435, 81.010], ["M9", 79.685, 73.010], ["M9", 79.685, 77.010], ["M9", 79.685, 81.010], ["M9", 85.935, 73.010], ["M9", 85.935, 77.010], ["M9", 85.935, 81.010], ["M9", 173.435, 73.010], ["M9", 173.435, 77.010], ["M9", 173.435, 81.010], ["M9", 179.685, 73.010], ["M9", 179.685, 77.010], ["M9", 179.685, 81.010], ["M9", 185.935, 73.010], ["M9", 185.935, 77.010], ["M9", 185.935, 81.010], ["M9", 273.435, 73.010], ["M9", 273.435, 77.010], ["M9", 273.435, 81.010], ["M9", 279.685, 73.010], ["M9", 279.685, 77.010], ["M9", 279.685, 81.010], ["M9", 285.935, 73.010], ["M9", 285.935, 77.010], ["M9", 285.935, 81.010], ["M9", 373.435, 73.010], ["M9", 373.435, 77.010], ["M9", 373.435, 81.010], ["M9", 379.685, 73.010], ["M9", 379.685, 77.010], ["M9", 379.685, 81.010], ["M9", 385.935, 73.010], ["M9", 385.935, 77.010], ["M9", 385.935, 81.010], ["M9", 23.435, 123.010], ["M9", 23.435, 127.010], ["M9", 23.435, 131.010], ["M9", 29.685, 123.010], ["M9", 29.685, 127.010], ["M9", 29.685, 131.010], ["M9", 35.935, 123.010], ["M9", 35.935, 127.010], ["M9", 35.935, 131.010], ["M9", 123.435, 123.010], ["M9", 123.435, 127.010], ["M9", 123.435, 131.010], ["M9", 129.685, 123.010], ["M9", 129.685, 127.010], ["M9", 129.685, 131.010], ["M9", 135.935, 123.010], ["M9", 135.935, 127.010], ["M9", 135.935, 131.010], ["M9", 223.435, 123.010], ["M9", 223.435, 127.010], ["M9", 223.435, 131.010], ["M9", 229.685, 123.010], ["M9", 229.685, 127.010], ["M9", 229.685, 131.010], ["M9", 235.935, 123.010], ["M9", 235.935, 127.010], ["M9", 235.935, 131.010], ["M9", 323.435, 123.010], ["M9", 323.435, 127.010], ["M9", 323.435, 131.010], ["M9", 329.685, 123.010], ["M9", 329.685, 127.010], ["M9", 329.685, 131.010], ["M9", 335.935, 123.010], ["M9", 335.935, 127.010], ["M9", 335.935, 131.010], ["M9", 423.435, 123.010], ["M9", 423.435, 127.010], ["M9", 423.435, 131.010], ["M9", 429.685, 123.010], ["M9", 429.685, 127.010], ["M9", 429.685, 131.010], ["M9", 435.935, 123.010], ["M9", 435.935, 127.010], ["M9", 435.935, 131.010], ["M9", 73.435, 173.010], ["M9", 73.435, 177.010], ["M9", 73.435, 181.010], ["M9", 79.685, 173.010], ["M9", 79.685, 177.010], ["M9", 79.685, 181.010], ["M9", 85.935, 173.010], ["M9", 85.935, 177.010], ["M9", 85.935, 181.010], ["M9", 173.435, 173.010], ["M9", 173.435, 177.010], ["M9", 173.435, 181.010], ["M9", 179.685, 173.010], ["M9", 179.685, 177.010], ["M9", 179.685, 181.010], ["M9", 185.935, 173.010], ["M9", 185.935, 177.010], ["M9", 185.935, 181.010], ["M9", 273.435, 173.010], ["M9", 273.435, 177.010], ["M9", 273.435, 181.010], ["M9", 279.685, 173.010], ["M9", 279.685, 177.010], ["M9", 279.685, 181.010], ["M9", 285.935, 173.010], ["M9", 285.935, 177.010], ["M9", 285.935, 181.010], ["M9", 373.435, 173.010], ["M9", 373.435, 177.010], ["M9", 373.435, 181.010], ["M9", 379.685, 173.010], ["M9", 379.685, 177.010], ["M9", 379.685, 181.010], ["M9", 385.935, 173.010], ["M9", 385.935, 177.010], ["M9", 385.935, 181.010], ["M9", 23.435, 223.010], ["M9", 23.435, 227.010], ["M9", 23.435, 231.010], ["M9", 29.685, 223.010], ["M9", 29.685, 227.010], ["M9", 29.685, 231.010], ["M9", 35.935, 223.010], ["M9", 35.935, 227.010], ["M9", 35.935, 231.010], ["M9", 123.435, 223.010], ["M9", 123.435, 227.010], ["M9", 123.435, 231.010], ["M9", 129.685, 223.010], ["M9", 129.685, 227.010], ["M9", 129.685, 231.010], ["M9", 135.935, 223.010], ["M9", 135.935, 227.010], ["M9", 135.935, 231.010], ["M9", 223.435, 223.010], ["M9", 223.435, 227.010], ["M9", 223.435, 231.010], ["M9", 229.685, 223.010], ["M9", 229.685, 227.010], ["M9", 229.685, 231.010], ["M9", 235.935, 223.010], ["M9", 235.935, 227.010], ["M9", 235.935, 231.010], ["M9", 323.435, 223.010], ["M9", 323.435, 227.010], ["M9", 323.435, 231.010], ["M9", 329.685, 223.010], ["M9", 329.685, 227.010], ["M9", 329.685, 231.010], ["M9", 335.935, 223.010], ["M9", 335.935, 227.010], ["M9", 335.935, 231.010], ["M9", 423.435, 223.010], ["M9", 423.435, 227.010], ["M9", 423.435, 231.010], ["M9", 429.685, 223.010], ["M9", 429.685, 227.010], ["M9", 429.685, 231.010], ["M9", 435.935, 223.010], ["M9", 435.935, 227.010], ["M9", 435.935, 231.010], ["M9", 73.435, 273.010], ["M9", 73.435, 277.010], ["M9", 73.435, 281.010], ["M9", 79.685, 273.010], ["M9", 79.685, 277.010], ["M9", 79.685, 281.010], ["M9", 85.935, 273.010], ["M9", 85.935, 277.010], ["M9", 85.935, 281.010], ["M9", 173.435, 273.010], ["M9", 173.435, 277.010], ["M9", 173.435, 281.010], ["M9", 179.685, 273.010], ["M9", 179.685, 277.010], ["M9", 179.685, 281.010], ["M9", 185.935, 273.010], ["M9", 185.935, 277.010], ["M9", 185.935, 281.010], ["M9", 273.435, 273.010], ["M9", 273.435, 277.010], ["M9", 273.435, 281.010], ["M9", 279.685, 273.010], ["M9", 279.685, 277.010], ["M9", 279.685, 281.010], ["M9", 285.935, 273.010], ["M9", 285.935, 277.010], ["M9", 285.935, 281.010], ["M9", 373.435, 273.010], ["M9", 373.435, 277.010], ["M9", 373.435, 281.010], ["M9", 379.685, 273.010], ["M9", 379.685, 277.010], ["M9", 379.685, 281.010], ["M9", 385.935, 273.010], ["M9", 385.935, 277.010], ["M9", 385.935, 281.010]]
-sources.VSS = [["M9", 70.310, 23.010], ["M9", 70.310, 27.010], ["M9", 70.310, 31.010], ["M9", 76.560, 23.010], ["M9", 76.560, 27.010], ["M9", 76.560, 31.010], ["M9", 82.810, 23.010], ["M9", 82.810, 27.010], ["M9", 82.810, 31.010], ["M9", 170.310, 23.010], ["M9", 170.310, 27.010], ["M9", 170.310, 31.010], ["M9", 176.560, 23.010], ["M9", 176.560, 27.010], ["M9", 176.560, 31.010], ["M9", 182.810, 23.010], ["M9", 182.810, 27.010], ["M9", 182.810, 31.010], ["M9", 270.310, 23.010], ["M9", 270.310, 27.010], ["M9", 270.310, 31.010], ["M9", 276.560, 23.010], ["M9", 276.560, 27.010], ["M9", 276.560, 31.010], ["M9", 282.810, 23.010], ["M9", 282.810, 27.010], ["M9", 282.810, 31.010], ["M9", 370.310, 23.010], ["M9", 370.310, 27.010], ["M9", 370.310, 31.010], ["M9", 376.560, 23.010], ["M9", 376.560, 27.010], ["M9", 376.560, 31.010], ["M9", 382.810, 23.010], ["M9", 382.810, 27.010], ["M9", 382.810, 31.010], ["M9", 20.310, 73.010], ["M9", 20.310, 77.010], ["M9", 20.310, 81.010], ["M9", 26.560, 73.010], ["M9", 26.560, 77.010], ["M9", 26.560, 81.010], ["M9", 32.810, 73.010], ["M9", 32.810, 77.010], ["M9", 32.810, 81.010], ["M9", 120.310, 73.010], ["M9", 120.310, 77.010], ["M9", 120.310, 81.010], ["M9", 126.560, 73.010], ["M9", 126.560, 77.010], ["M9", 126.560, 81.010], ["M9", 132.810, 73.010], ["M9", 132.810, 77.010], ["M9", 132.810, 81.010], ["M9", 220.310, 73.010], ["M9", 220.310, 77.010], ["M9", 220.310, 81.010], ["M9", 226.560, 73.010], ["M9", 226.560, 77.010], ["M9", 226.560, 81.010], ["M9", 232.810, 73.010], ["M9", 232.810, 77.010], ["M9", 232.810, 81.010], ["M9", 320.310, 73.010], ["M9", 320.310, 77.010], ["M9", 320.310, 81.010], ["M9", 326.560, 73.010], ["M9", 326.560, 77.010], ["M9", 326.560, 81.010], ["M9", 332.810, 73.010], ["M9", 332.810, 77.010], ["M9", 332.810, 81.010], ["M9", 420.310, 73.010], ["M9", 420.310, 77.010], ["M9", 420.310, 81.010], ["M9", 426.560, 73.010], ["M9", 426.560, 77.010], ["M9", 426.560, 81.010], ["M9", 432.810, 73.010], ["M9", 432.810, 77.010], ["M9", 432.810, 81.010], ["M9", 70.310, 123.010], ["M9", 70.310, 127.010], ["M9", 70.310, 131.010], ["M9", 76.560, 123.010], ["M9", 76.560, 127.010], ["M9", 76.560, 131.010], ["M9", 82.810, 123.010], ["M9", 82.810, 127.010], ["M9", 82.810, 131.010], ["M9", 170.310, 123.010], ["M9", 170.310, 127.010], ["M9", 170.310, 131.010], ["M9", 176.560, 123.010], ["M9", 176.560, 127.010], ["M9", 176.560, 131.010], ["M9", 182.810, 123.010], ["M9", 182.810, 127.010], ["M9", 182.810, 131.010], ["M9", 270.310, 123.010], ["M9", 270.310, 127.010], ["M9", 270.310, 131.010], ["M9", 276.560, 123.010], ["M9", 276.560, 127.010], ["M9", 276.560, 131.010], ["M9", 282.810, 123.010], ["M9", 282.810, 127.010], ["M9", 282.810, 131.010], ["M9", 370.310, 123.010], ["M9", 370.310, 127.010], ["M9", 370.310, 131.010], ["M9", 376.560, 123.010], ["M9", 376.560, 127.010], ["M9", 376.560, 131.010], ["M9", 382.810, 123.010], ["M9", 382.810, 127.010], ["M9", 382.810, 131.010], ["M9", 20.310, 173.010], ["M9", 20.310, 177.010], ["M9", 20.310, 181.010], ["M9", 26.560, 173.010], ["M9", 26.560, 177.010], ["M9", 26.560, 181.010], ["M9", 32.810, 173.010], ["M9", 32.810, 177.010], ["M9", 32.810, 181.010], ["M9", 120.310, 173.010], ["M9", 120.310, 177.010], ["M9", 120.310, 181.010], ["M9", 126.560, 173.010], ["M9", 126.560, 177.010], ["M9", 126.560, 181.010], ["M9", 132.810, 173.010], ["M9", 132.810, 177.010], ["M9", 132.810, 181.010], ["M9", 220.310, 173.010], ["M9", 220.310, 177.010], ["M9", 220.310, 181.010], ["M9", 226.560, 173.010], ["M9", 226.560, 177.010], ["M9", 226.560, 181.010], ["M9", 232.810, 173.010], ["M9", 232.810, 177.010], ["M9", 232.810, 181.010], ["M9", 320.310, 173.010], ["M9", 320.310, 177.010], ["M9", 320.310, 181.010], ["M9", 326.560, 173.010], ["M9", 326.560, 177.010], ["M9", 326.560, 181.010], ["M9", 332.810, 173.010], ["M9", 332.810, 177.010], ["M9", 332.810, 181.010], ["M9", 420.310, 173.010], ["M9", 420.310, 177.010], ["M9", 420.310, 181.010], ["M9", 426.560, 173.010], ["M9", 426.560, 177.010], ["M9", 426.560, 181.010], ["M9", 432.810, 173.010], ["M9", 432.810, 177.010], ["M9", 432.810, 181.010], ["M9", 70.310, 223.010], ["M9", 70.310, 227.010], ["M9", 70.310, 231.010], ["M9", 76.560, 223.010], ["M9", 76.560, 227.010], ["M9", 76.560, 231.010], ["M9", 82.810, 223.010], ["M9", 82.810, 227.010], ["M9", 82.810, 231.010], ["M9", 170.310, 223.010], ["M9", 170.310, 227.010], ["M9", 170.310, 231.010], ["M9", 176.560, 223.010], ["M9", 176.560, 227.010], ["M9", 176.560, 231.010], ["M9", 182.810, 223.010], ["M9", 182.810, 227.010], ["M9", 182.810, 231.010], ["M9", 270.310, 223.010], ["M9", 270.310, 227.010], ["M9", 270.310, 231.010], ["M9", 276.560, 223.010], ["M9", 276.560, 227.010], ["M9", 276.560, 231.010], ["M9", 282.810, 223.010], ["M9", 282.810, 227.010], ["M9", 282.810, 231.010], ["M9", 370.310, 223.010], ["M9", 370.310, 227.010], ["M9", 370.310, 231.010], ["M9", 376.560, 223.010], ["M9", 376.560, 227.010], ["M9", 376.560, 231.010], ["M9", 382.810, 223.010], ["M9", 382.810, 227.010], ["M9", 382.810, 231.010], ["M9", 20.310, 273.010], ["M9", 20.310, 277.010], ["M9", 20.310, 281.010], ["M9", 26.560, 273.010], ["M9", 26.560, 277.010], ["M9", 26.560, 281.010], ["M9", 32.810, 273.010], ["M9", 32.810, 277.010], ["M9", 32.810, 281.010], ["M9", 120.310, 273.010], ["M9", 120.310, 277.010], ["M9", 120.310, 281.010], ["M9", 126.560, 273.010], ["M9", 126.560, 277.010], ["M9", 126.560, 281.010], ["M9", 132.810, 273.010], ["M9", 132.810, 277.010], ["M9", 132.810, 281.010], ["M9", 220.310, 273.010], ["M9", 220.310, 277.010], ["M9", 220.310, 281.010], ["M9", 226.560, 273.010], ["M9", 226.560, 277.010], ["M9", 226.560, 281.010], ["M9", 232.810, 273.010], ["M9", 232.810, 277.010], ["M9", 232.810, 281.010], ["M9", 320.310, 273.010], ["M9", 320.310, 277.010], ["M9", 320.310, 281.010], ["M9", 326.560, 273.010], ["M9", 326.560, 277.010], ["M9", 326.560, 281.010], ["M9", 332.810, 273.010], ["M9", 332.810, 277.010], ["M9", 332.810, 281.010], ["M9", 420.310, 273.010], ["M9", 420.310, 277.010], ["M9", 420.310, 281.010], ["M9", 426.560, 273.010], ["M9", 426.560, 277.010], ["M9", 426.560, 281.010], ["M9", 432.810, 273.010], ["M9", 432.810, 277.010], ["M9", 432.810, 281.010]]
+sources.VDD = [["M9", 23.003, 22.740], ["M9", 23.003, 26.740], ["M9", 23.003, 30.740], ["M9", 29.253, 22.740], ["M9", 29.253, 26.740], ["M9", 29.253, 30.740], ["M9", 35.503, 22.740], ["M9", 35.503, 26.740], ["M9", 35.503, 30.740], ["M9", 123.003, 22.740], ["M9", 123.003, 26.740], ["M9", 123.003, 30.740], ["M9", 129.253, 22.740], ["M9", 129.253, 26.740], ["M9", 129.253, 30.740], ["M9", 135.503, 22.740], ["M9", 135.503, 26.740], ["M9", 135.503, 30.740], ["M9", 223.003, 22.740], ["M9", 223.003, 26.740], ["M9", 223.003, 30.740], ["M9", 229.253, 22.740], ["M9", 229.253, 26.740], ["M9", 229.253, 30.740], ["M9", 235.503, 22.740], ["M9", 235.503, 26.740], ["M9", 235.503, 30.740], ["M9", 323.003, 22.740], ["M9", 323.003, 26.740], ["M9", 323.003, 30.740], ["M9", 329.253, 22.740], ["M9", 329.253, 26.740], ["M9", 329.253, 30.740], ["M9", 335.503, 22.740], ["M9", 335.503, 26.740], ["M9", 335.503, 30.740], ["M9", 423.003, 22.740], ["M9", 423.003, 26.740], ["M9", 423.003, 30.740], ["M9", 429.253, 22.740], ["M9", 429.253, 26.740], ["M9", 429.253, 30.740], ["M9", 435.503, 22.740], ["M9", 435.503, 26.740], ["M9", 435.503, 30.740], ["M9", 73.003, 72.740], ["M9", 73.003, 76.740], ["M9", 73.003, 80.740], ["M9", 79.253, 72.740], ["M9", 79.253, 76.740], ["M9", 79.253, 80.740], ["M9", 85.503, 72.740], ["M9", 85.503, 76.740], ["M9", 85.503, 80.740], ["M9", 173.003, 72.740], ["M9", 173.003, 76.740], ["M9", 173.003, 80.740], ["M9", 179.253, 72.740], ["M9", 179.253, 76.740], ["M9", 179.253, 80.740], ["M9", 185.503, 72.740], ["M9", 185.503, 76.740], ["M9", 185.503, 80.740], ["M9", 273.003, 72.740], ["M9", 273.003, 76.740], ["M9", 273.003, 80.740], ["M9", 279.253, 72.740], ["M9", 279.253, 76.740], ["M9", 279.253, 80.740], ["M9", 285.503, 72.740], ["M9", 285.503, 76.740], ["M9", 285.503, 80.740], ["M9", 373.003, 72.740], ["M9", 373.003, 76.740], ["M9", 373.003, 80.740], ["M9", 379.253, 72.740], ["M9", 379.253, 76.740], ["M9", 379.253, 80.740], ["M9", 385.503, 72.740], ["M9", 385.503, 76.740], ["M9", 385.503, 80.740], ["M9", 23.003, 122.740], ["M9", 23.003, 126.740], ["M9", 23.003, 130.740], ["M9", 29.253, 122.740], ["M9", 29.253, 126.740], ["M9", 29.253, 130.740], ["M9", 35.503, 122.740], ["M9", 35.503, 126.740], ["M9", 35.503, 130.740], ["M9", 123.003, 122.740], ["M9", 123.003, 126.740], ["M9", 123.003, 130.740], ["M9", 129.253, 122.740], ["M9", 129.253, 126.740], ["M9", 129.253, 130.740], ["M9", 135.503, 122.740], ["M9", 135.503, 126.740], ["M9", 135.503, 130.740], ["M9", 223.003, 122.740], ["M9", 223.003, 126.740], ["M9", 223.003, 130.740], ["M9", 229.253, 122.740], ["M9", 229.253, 126.740], ["M9", 229.253, 130.740], ["M9", 235.503, 122.740], ["M9", 235.503, 126.740], ["M9", 235.503, 130.740], ["M9", 323.003, 122.740], ["M9", 323.003, 126.740], ["M9", 323.003, 130.740], ["M9", 329.253, 122.740], ["M9", 329.253, 126.740], ["M9", 329.253, 130.740], ["M9", 335.503, 122.740], ["M9", 335.503, 126.740], ["M9", 335.503, 130.740], ["M9", 423.003, 122.740], ["M9", 423.003, 126.740], ["M9", 423.003, 130.740], ["M9", 429.253, 122.740], ["M9", 429.253, 126.740], ["M9", 429.253, 130.740], ["M9", 435.503, 122.740], ["M9", 435.503, 126.740], ["M9", 435.503, 130.740], ["M9", 73.003, 172.740], ["M9", 73.003, 176.740], ["M9", 73.003, 180.740], ["M9", 79.253, 172.740], ["M9", 79.253, 176.740], ["M9", 79.253, 180.740], ["M9", 85.503, 172.740], ["M9", 85.503, 176.740], ["M9", 85.503, 180.740], ["M9", 173.003, 172.740], ["M9", 173.003, 176.740], ["M9", 173.003, 180.740], ["M9", 179.253, 172.740], ["M9", 179.253, 176.740], ["M9", 179.253, 180.740], ["M9", 185.503, 172.740], ["M9", 185.503, 176.740], ["M9", 185.503, 180.740], ["M9", 273.003, 172.740], ["M9", 273.003, 176.740], ["M9", 273.003, 180.740], ["M9", 279.253, 172.740], ["M9", 279.253, 176.740], ["M9", 279.253, 180.740], ["M9", 285.503, 172.740], ["M9", 285.503, 176.740], ["M9", 285.503, 180.740], ["M9", 373.003, 172.740], ["M9", 373.003, 176.740], ["M9", 373.003, 180.740], ["M9", 379.253, 172.740], ["M9", 379.253, 176.740], ["M9", 379.253, 180.740], ["M9", 385.503, 172.740], ["M9", 385.503, 176.740], ["M9", 385.503, 180.740], ["M9", 23.003, 222.740], ["M9", 23.003, 226.740], ["M9", 23.003, 230.740], ["M9", 29.253, 222.740], ["M9", 29.253, 226.740], ["M9", 29.253, 230.740], ["M9", 35.503, 222.740], ["M9", 35.503, 226.740], ["M9", 35.503, 230.740], ["M9", 123.003, 222.740], ["M9", 123.003, 226.740], ["M9", 123.003, 230.740], ["M9", 129.253, 222.740], ["M9", 129.253, 226.740], ["M9", 129.253, 230.740], ["M9", 135.503, 222.740], ["M9", 135.503, 226.740], ["M9", 135.503, 230.740], ["M9", 223.003, 222.740], ["M9", 223.003, 226.740], ["M9", 223.003, 230.740], ["M9", 229.253, 222.740], ["M9", 229.253, 226.740], ["M9", 229.253, 230.740], ["M9", 235.503, 222.740], ["M9", 235.503, 226.740], ["M9", 235.503, 230.740], ["M9", 323.003, 222.740], ["M9", 323.003, 226.740], ["M9", 323.003, 230.740], ["M9", 329.253, 222.740], ["M9", 329.253, 226.740], ["M9", 329.253, 230.740], ["M9", 335.503, 222.740], ["M9", 335.503, 226.740], ["M9", 335.503, 230.740], ["M9", 423.003, 222.740], ["M9", 423.003, 226.740], ["M9", 423.003, 230.740], ["M9", 429.253, 222.740], ["M9", 429.253, 226.740], ["M9", 429.253, 230.740], ["M9", 435.503, 222.740], ["M9", 435.503, 226.740], ["M9", 435.503, 230.740], ["M9", 73.003, 272.740], ["M9", 73.003, 276.740], ["M9", 73.003, 280.740], ["M9", 79.253, 272.740], ["M9", 79.253, 276.740], ["M9", 79.253, 280.740], ["M9", 85.503, 272.740], ["M9", 85.503, 276.740], ["M9", 85.503, 280.740], ["M9", 173.003, 272.740], ["M9", 173.003, 276.740], ["M9", 173.003, 280.740], ["M9", 179.253, 272.740], ["M9", 179.253, 276.740], ["M9", 179.253, 280.740], ["M9", 185.503, 272.740], ["M9", 185.503, 276.740], ["M9", 185.503, 280.740], ["M9", 273.003, 272.740], ["M9", 273.003, 276.740], ["M9", 273.003, 280.740], ["M9", 279.253, 272.740], ["M9", 279.253, 276.740], ["M9", 279.253, 280.740], ["M9", 285.503, 272.740], ["M9", 285.503, 276.740], ["M9", 285.503, 280.740], ["M9", 373.003, 272.740], ["M9", 373.003, 276.740], ["M9", 373.003, 280.740], ["M9", 379.253, 272.740], ["M9", 379.253, 276.740], ["M9", 379.253, 280.740], ["M9", 385.503, 272.740], ["M9", 385.503, 276.740], ["M9", 385.503, 280.740]]
+sources.VSS = [["M9", 69.878, 22.740], ["M9", 69.878, 26.740], ["M9", 69.878, 30.740], ["M9", 76.128, 22.740], ["M9", 76.128, 26.740], ["M9", 76.128, 30.740], ["M9", 82.378, 22.740], ["M9", 82.378, 26.740], ["M9", 82.378, 30.740], ["M9", 169.878, 22.740], ["M9", 169.878, 26.740], ["M9", 169.878, 30.740], ["M9", 176.128, 22.740], ["M9", 176.128, 26.740], ["M9", 176.128, 30.740], ["M9", 182.378, 22.740], ["M9", 182.378, 26.740], ["M9", 182.378, 30.740], ["M9", 269.878, 22.740], ["M9", 269.878, 26.740], ["M9", 269.878, 30.740], ["M9", 276.128, 22.740], ["M9", 276.128, 26.740], ["M9", 276.128, 30.740], ["M9", 282.378, 22.740], ["M9", 282.378, 26.740], ["M9", 282.378, 30.740], ["M9", 369.878, 22.740], ["M9", 369.878, 26.740], ["M9", 369.878, 30.740], ["M9", 376.128, 22.740], ["M9", 376.128, 26.740], ["M9", 376.128, 30.740], ["M9", 382.378, 22.740], ["M9", 382.378, 26.740], ["M9", 382.378, 30.740], ["M9", 19.878, 72.740], ["M9", 19.878, 76.740], ["M9", 19.878, 80.740], ["M9", 26.128, 72.740], ["M9", 26.128, 76.740], ["M9", 26.128, 80.740], ["M9", 32.378, 72.740], ["M9", 32.378, 76.740], ["M9", 32.378, 80.740], ["M9", 119.878, 72.740], ["M9", 119.878, 76.740], ["M9", 119.878, 80.740], ["M9", 126.128, 72.740], ["M9", 126.128, 76.740], ["M9", 126.128, 80.740], ["M9", 132.378, 72.740], ["M9", 132.378, 76.740], ["M9", 132.378, 80.740], ["M9", 219.878, 72.740], ["M9", 219.878, 76.740], ["M9", 219.878, 80.740], ["M9", 226.128, 72.740], ["M9", 226.128, 76.740], ["M9", 226.128, 80.740], ["M9", 232.378, 72.740], ["M9", 232.378, 76.740], ["M9", 232.378, 80.740], ["M9", 319.878, 72.740], ["M9", 319.878, 76.740], ["M9", 319.878, 80.740], ["M9", 326.128, 72.740], ["M9", 326.128, 76.740], ["M9", 326.128, 80.740], ["M9", 332.378, 72.740], ["M9", 332.378, 76.740], ["M9", 332.378, 80.740], ["M9", 419.878, 72.740], ["M9", 419.878, 76.740], ["M9", 419.878, 80.740], ["M9", 426.128, 72.740], ["M9", 426.128, 76.740], ["M9", 426.128, 80.740], ["M9", 432.378, 72.740], ["M9", 432.378, 76.740], ["M9", 432.378, 80.740], ["M9", 69.878, 122.740], ["M9", 69.878, 126.740], ["M9", 69.878, 130.740], ["M9", 76.128, 122.740], ["M9", 76.128, 126.740], ["M9", 76.128, 130.740], ["M9", 82.378, 122.740], ["M9", 82.378, 126.740], ["M9", 82.378, 130.740], ["M9", 169.878, 122.740], ["M9", 169.878, 126.740], ["M9", 169.878, 130.740], ["M9", 176.128, 122.740], ["M9", 176.128, 126.740], ["M9", 176.128, 130.740], ["M9", 182.378, 122.740], ["M9", 182.378, 126.740], ["M9", 182.378, 130.740], ["M9", 269.878, 122.740], ["M9", 269.878, 126.740], ["M9", 269.878, 130.740], ["M9", 276.128, 122.740], ["M9", 276.128, 126.740], ["M9", 276.128, 130.740], ["M9", 282.378, 122.740], ["M9", 282.378, 126.740], ["M9", 282.378, 130.740], ["M9", 369.878, 122.740], ["M9", 369.878, 126.740], ["M9", 369.878, 130.740], ["M9", 376.128, 122.740], ["M9", 376.128, 126.740], ["M9", 376.128, 130.740], ["M9", 382.378, 122.740], ["M9", 382.378, 126.740], ["M9", 382.378, 130.740], ["M9", 19.878, 172.740], ["M9", 19.878, 176.740], ["M9", 19.878, 180.740], ["M9", 26.128, 172.740], ["M9", 26.128, 176.740], ["M9", 26.128, 180.740], ["M9", 32.378, 172.740], ["M9", 32.378, 176.740], ["M9", 32.378, 180.740], ["M9", 119.878, 172.740], ["M9", 119.878, 176.740], ["M9", 119.878, 180.740], ["M9", 126.128, 172.740], ["M9", 126.128, 176.740], ["M9", 126.128, 180.740], ["M9", 132.378, 172.740], ["M9", 132.378, 176.740], ["M9", 132.378, 180.740], ["M9", 219.878, 172.740], ["M9", 219.878, 176.740], ["M9", 219.878, 180.740], ["M9", 226.128, 172.740], ["M9", 226.128, 176.740], ["M9", 226.128, 180.740], ["M9", 232.378, 172.740], ["M9", 232.378, 176.740], ["M9", 232.378, 180.740], ["M9", 319.878, 172.740], ["M9", 319.878, 176.740], ["M9", 319.878, 180.740], ["M9", 326.128, 172.740], ["M9", 326.128, 176.740], ["M9", 326.128, 180.740], ["M9", 332.378, 172.740], ["M9", 332.378, 176.740], ["M9", 332.378, 180.740], ["M9", 419.878, 172.740], ["M9", 419.878, 176.740], ["M9", 419.878, 180.740], ["M9", 426.128, 172.740], ["M9", 426.128, 176.740], ["M9", 426.128, 180.740], ["M9", 432.378, 172.740], ["M9", 432.378, 176.740], ["M9", 432.378, 180.740], ["M9", 69.878, 222.740], ["M9", 69.878, 226.740], ["M9", 69.878, 230.740], ["M9", 76.128, 222.740], ["M9", 76.128, 226.740], ["M9", 76.128, 230.740], ["M9", 82.378, 222.740], ["M9", 82.378, 226.740], ["M9", 82.378, 230.740], ["M9", 169.878, 222.740], ["M9", 169.878, 226.740], ["M9", 169.878, 230.740], ["M9", 176.128, 222.740], ["M9", 176.128, 226.740], ["M9", 176.128, 230.740], ["M9", 182.378, 222.740], ["M9", 182.378, 226.740], ["M9", 182.378, 230.740], ["M9", 269.878, 222.740], ["M9", 269.878, 226.740], ["M9", 269.878, 230.740], ["M9", 276.128, 222.740], ["M9", 276.128, 226.740], ["M9", 276.128, 230.740], ["M9", 282.378, 222.740], ["M9", 282.378, 226.740], ["M9", 282.378, 230.740], ["M9", 369.878, 222.740], ["M9", 369.878, 226.740], ["M9", 369.878, 230.740], ["M9", 376.128, 222.740], ["M9", 376.128, 226.740], ["M9", 376.128, 230.740], ["M9", 382.378, 222.740], ["M9", 382.378, 226.740], ["M9", 382.378, 230.740], ["M9", 19.878, 272.740], ["M9", 19.878, 276.740], ["M9", 19.878, 280.740], ["M9", 26.128, 272.740], ["M9", 26.128, 276.740], ["M9", 26.128, 280.740], ["M9", 32.378, 272.740], ["M9", 32.378, 276.740], ["M9", 32.378, 280.740], ["M9", 119.878, 272.740], ["M9", 119.878, 276.740], ["M9", 119.878, 280.740], ["M9", 126.128, 272.740], ["M9", 126.128, 276.740], ["M9", 126.128, 280.740], ["M9", 132.378, 272.740], ["M9", 132.378, 276.740], ["M9", 132.378, 280.740], ["M9", 219.878, 272.740], ["M9", 219.878, 276.740], ["M9", 219.878, 280.740], ["M9", 226.128, 272.740], ["M9", 226.128, 276.740], ["M9", 226.128, 280.740], ["M9", 232.378, 272.740], ["M9", 232.378, 276.740], ["M9", 232.378, 280.740], ["M9", 319.878, 272.740], ["M9", 319.878, 276.740], ["M9", 319.878, 280.740], ["M9", 326.128, 272.740], ["M9", 326.128, 276.740], ["M9", 326.128, 280.740], ["M9", 332.378, 272.740], ["M9", 332.378, 276.740], ["M9", 332.378, 280.740], ["M9", 419.878, 272.740], ["M9", 419.878, 276.740], ["M9", 419.878, 280.740], ["M9", 426.128, 272.740], ["M9", 426.128, 276.740], ["M9", 426.128, 280.740], ["M9", 432.378, 272.740], ["M9", 432.378, 276.740], ["M9", 432.378, 280.740]]
