@@ -466,6 +466,7 @@ own-checks: route
 	  $(TOP)/reports/eco_corners.rpt $(TOP)/reports/route_shift_corners.rpt --counts $(TOP)/reports/route_corners.rpt
 	@$(RUN_CHECK) flat-timing python3 $(ROOT)/scripts/flat_check.py $(TOP)/reports
 	@$(RUN_CHECK) coef-latency python3 $(ROOT)/scripts/coef_latency.py $(TOP)/eco.v $(FIT)/eco.v
+	@$(RUN_CHECK) scan-ports python3 $(ROOT)/scripts/scan_ports.py $(TOP)/eco.v --block $(FIT)/eco.v
 	@$(RUN_CHECK) vt-share python3 $(ROOT)/scripts/vt_share.py $(FIT)/eco.def $(TOP)/eco.def
 	@$(RUN_CHECK) xcheck-reset env XCHECK_DIR=$(BUILD)/xcheck $(ROOT)/scripts/xcheck_reset.sh
 

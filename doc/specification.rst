@@ -375,6 +375,140 @@ No chain holds more than 700 flops. Partition ``p``'s chains go straight to
 the top's ports ``32p`` to ``32p + 31``. Memory BIST runs March C- on all 42
 macros at ``clk``, as described above.
 
+Timing exceptions
+-----------------
+
+The constraints in ``constraints/`` time each level in the three modes
+above. Each mode's SDC sources the clocks, the port budgets and, at the
+top, the TAP, crossing and reset files, and the functional and BIST modes
+add ``scan_off.sdc``. Every exception in these files has its reason in a
+comment right above it, and you must give a new one its reason the same
+way, because the sign-off command's ``exceptions`` check fails an exception
+without one.
+
+An exception between two clocks or from an asynchronous reset keeps a
+bound. It is a ``set_max_delay -ignore_clock_latency`` with the hold check
+dropped by ``set_false_path -hold``, never a full false path or a clock
+group. The sign-off command's ``crossings`` check finds in the netlist the
+scheme that each ``[[crossing]]`` of ``signoff/rcf_top.toml`` names for
+such a path (synchronizer, qualified or reset), and its ``constrained``
+check requires the bound. The same check requires that ``scan_en``, the
+layout's inserted enable, is not held at one value in every mode. A false
+or multicycle path inside one clock has no bound, so it must be proven, by
+a script in ``make check`` or by a testbench assertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 8 18 20 14
+
+   * - exception
+     - file
+     - modes
+     - effect
+     - reason
+     - checked by
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
+     - ``rcf_fit/func.sdc``, ``rcf_top/func.sdc``
+     - func
+     - every scan flop takes its D input, every reset passes its
+       synchronizer
+     - the capture paths are timed alone
+     - shift mode times the other value (sign-off ``constrained``),
+       ``scripts/scan_ports.py``
+   * - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
+     - ``rcf_fit/shift.sdc``, ``rcf_top/shift.sdc``
+     - shift
+     - every scan flop takes its SI input, every reset bypasses its
+       synchronizer
+     - the chains are timed from flop to flop
+     - func mode times the other value (sign-off ``constrained``)
+   * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
+     - ``rcf_fit/bist.sdc``, ``rcf_top/bist.sdc``
+     - bist
+     - as in func
+     - BIST runs with every scan flop on its functional input
+     - shift mode times the other value (sign-off ``constrained``),
+       ``scripts/scan_ports.py``
+   * - ``set_case_analysis 1`` on the port ``bist_sel``
+     - ``rcf_fit/bist.sdc``
+     - bist
+     - every SRAM wrapper passes the BIST engine's inputs
+     - the engine's paths into the macros are timed, and the select
+       changes only while every chip enable is low
+     - func mode leaves the select free
+   * - ``set_case_analysis`` on the output of ``u_sequencer.bist_select``
+       (1, or 0 on a ``QN`` pin)
+     - ``rcf_top/bist.sdc``
+     - bist
+     - every SRAM wrapper and partition takes the BIST select
+     - as for ``bist_sel``
+     - func mode leaves the select free
+   * - ``set_max_delay`` of one ``clk`` period from ``hclk`` to ``clk``
+       and from ``clk`` to ``hclk``, with ``set_false_path -hold``
+     - ``rcf_top/crossings.sdc``
+     - all
+     - bounds the AHB crossing and drops its hold check
+     - the request and acknowledge toggles and each side's reset pass
+       two-stage synchronizers, the request fields and the response are
+       held until the toggle has crossed, and the clocks have no phase
+       relation
+     - sign-off ``crossings`` and ``constrained``
+   * - ``set_max_delay`` of one ``clk`` period from ``tck`` to ``clk``
+       and from ``clk`` to ``tck``, with ``set_false_path -hold``
+     - ``rcf_top/tap.sdc``
+     - all
+     - bounds the TAP crossing and drops its hold check
+     - the BIST request, the TAP reset and the BIST status bits pass
+       two-stage synchronizers, and the clocks have no phase relation
+     - sign-off ``crossings`` and ``constrained``
+   * - ``set_max_delay`` from ``rst_n`` (one ``clk`` period),
+       ``hresetn`` (one ``hclk`` period) and ``trst_n`` (10 ns), with
+       ``set_false_path -hold``
+     - ``rcf_top/resets.sdc``
+     - all
+     - bounds each reset port and drops its hold check
+     - each reset is asserted at any time and released through its own
+       ``rcf_reset_sync``, and the port has no clock
+     - sign-off ``crossings`` and ``constrained``
+   * - ``set_false_path -from [get_ports scan_in*]``
+     - ``rcf_top/scan_off.sdc``
+     - func, bist
+     - cuts every path from the 144 scan inputs
+     - ``scan_en`` = 0 deselects the SI input of every scan flop
+     - ``scripts/scan_ports.py``
+   * - ``set_false_path -to [get_ports scan_out*]``
+     - ``rcf_top/scan_off.sdc``
+     - func, bist
+     - cuts every path into the 144 scan outputs
+     - no functional path uses them
+     - ``scripts/scan_ports.py``
+
+The two false paths of ``scan_off.sdc`` are the only exceptions inside one
+clock. The scan ports are timed against ``clk``, except ``scan_in[143]`` and
+``scan_out[143]``, which belong to the ``hclk`` chain and are timed against
+``hclk``. In shift mode neither false path applies, and the ports keep their
+budget of 20% of the period on each side. ``scripts/scan_ports.py`` proves
+both false paths on the routed netlists of both levels, following each
+partition's ports into the partition's own netlist. It passes only when all
+of these hold:
+
+* Every ``scan_in`` port reaches, through buffers and inverters alone, only
+  SI pins of scan flops, and at least one.
+* Every ``scan_out`` port is driven, through buffers and inverters alone,
+  by the output of one scan flop.
+* Between a partition's ``scan_out`` pin and the top's port, every net
+  drives nothing but the chain. Inside the level of the last flop, the
+  flop's own functional loads may share a buffer with the chain, because
+  repair buffers the flop's output as a whole. They add no path to the
+  port.
+* Every SE pin of every scan flop, and every partition's ``scan_en`` pin,
+  is driven from the ``scan_en`` port through buffers alone, so case
+  analysis on ``scan_en`` holds every SE pin at 0.
+
+The check runs with ``make own-checks`` and ``make check`` (check
+``scan-ports``), after routing. It also fails on a netlist line it cannot
+parse, on a cell without a LEF or netlist, and on a missing file.
+
 Floorplan
 ---------
 

@@ -4,6 +4,7 @@ set clk_period 740.7
 source [file join [file dirname [info script]] clocks.sdc]
 
 # Hold the scan inputs as in functional mode.
+# BIST runs with every scan flop on its functional input.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 

@@ -5,6 +5,7 @@ set hclk_period 2000
 source [file join [file dirname [info script]] clocks.sdc]
 
 # Hold the scan controls as in functional mode.
+# BIST runs with every scan flop on its functional input.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
