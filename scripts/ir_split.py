@@ -44,15 +44,16 @@ def nearest(bins, point, radius):
 
 
 def feeding_site(lower, upper, point, radius):
-    """Return the via site near the point through which the lower layer is fed.
+    """Return the via site nearest to the point, a bin with nodes of both layers.
 
-    A site is a bin that holds nodes of both layers. Of those within the
-    radius, the one with the least drop on the lower layer feeds it.
+    The lateral run to it stays on the lower layer, so each layer's part is
+    the run to its nearest via and the via, and the spread across the die
+    shows as the last layer's part.
     """
     sites = [key for key in lower if key in upper and math.dist(key, point) <= radius]
     if not sites:
         return None
-    return min(sites, key=lambda key: lower[key])
+    return min(sites, key=lambda key: (round(math.dist(key, point), 3), lower[key]))
 
 
 def split(maps, start_layer, point, radius):
