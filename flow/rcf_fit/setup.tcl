@@ -31,12 +31,15 @@ set north_end_length 45.0
 
 # Power grid
 # The straps stand at the kit's pitch: at twice that pitch the rails dropped
-# 1.5% at virus power, against 0.8% allowed in the partition.
+# 1.5% at virus power, against 0.8% allowed in the partition. The M6 straps
+# are the partition's power pins, on which the top lands its M7 vias, and
+# at 0.416 um they take twice the cuts of a 0.288 um strap. At 0.544 um the
+# channels between the macros overflowed.
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 5.4
-set m6_width 0.288
+set m6_width 0.416
 set m6_spacing 0.096
 set m6_pitch 5.4
 set macro_m5_pitch 2.16

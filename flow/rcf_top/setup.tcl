@@ -72,5 +72,6 @@ set scan_chains 16
 set scan_exclude {*.stage1* *.stage2* u_tap.*}
 
 # Placement
-set place_density 0.60
+# The spine over the table macros overflowed by one M5 track at 0.60.
+set place_density 0.58
 set setup_margin 0
