@@ -33,8 +33,8 @@ set north_end_length 45.0
 # The straps stand at the kit's pitch: at twice that pitch the rails dropped
 # 1.5% at virus power, against 0.8% allowed in the partition. The M6 straps
 # are the partition's power pins, on which the top lands its M7 vias, and
-# at 0.416 um they take twice the cuts of a 0.288 um strap. At 0.544 um the
-# channels between the macros overflowed.
+# at 0.416 um a crossing takes ten cuts against six at 0.288 um. At 0.544 um
+# the channels between the macros overflowed.
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
