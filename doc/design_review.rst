@@ -6,8 +6,12 @@ finding as a concrete case. The table keeps every case that held, with the
 fix that the specification now carries and the test or run that covers it.
 Rows S1 and S2 come from a second reading of the plan. Rows F1 and F2 are
 the RTL changes that the first whole sign-off runs called for
-(runs/008_first_signoff.rst), the last before the RTL freeze. Later changes
-to the architecture or the RTL add rows here.
+(runs/008_first_signoff.rst), the last before the RTL freeze. Rows P1 to P8
+come from a review of the floorplan and power-grid change that closed the
+static drop (runs/010_static_drop_closure.rst). It was read against the
+requirements, the specification and a scratch build of the change, and the
+cases that it worked and found to hold are listed after the table. Later
+changes to the architecture or the RTL add rows here.
 
 .. list-table::
    :header-rows: 1
@@ -149,3 +153,89 @@ to the architecture or the RTL add rows here.
      - The checks moved into the partition's unit bench, bound to every
        write port. The RTL's function is unchanged.
      - unit bench ``bad_burst`` run (fails on the check as it should)
+   * - P1
+     - With the ten macros in one north row, the partition's own drop rose
+       to 0.84% on VDD and 0.82% on VSS (limit 0.8%). The worst cells were
+       clock leaf buffers at the mouths of two pin channels, which held one
+       M5 strap pair each where the other three held two, because the pair
+       pitch (29.68 um) was no multiple of the 5.4 um strap pitch.
+     - high
+     - Each pair starts a whole number of strap pitches after the first, so
+       every channel holds two pairs of each rail.
+     - sign-off ``ir`` of ``rcf_fit``
+   * - P2
+     - Where an M8 strap straddles a partition's edge, the partitions' grid
+       stretched its M7 straps 1.6 um into the channel to land the V7 array,
+       and its M6-to-M7 rule then added narrow V6 arrays beside the core
+       grid's own at the channel's first M6 pair. The router's final check
+       counted 260 V6 cut-spacing violations.
+     - high
+     - After the grid is built, V6 arrays that overlap a larger array of
+       their net are removed (130). The route report shows no violation.
+     - route report, sign-off ``routing`` and ``drc``
+   * - P3
+     - In the first scratch build, flat timing failed hold at the ingest
+       port registers by 27.6 ps at the slow corner. The top's tree reached
+       the partitions' clock pins 33 ps earlier than before, so the die's
+       mean arrival lay 16.7 ps before the top's own mean.
+     - medium
+     - No change to the tree. The rebuilt top passed flat timing in every
+       mode and corner (hold +7.9 ps fast, +28.3 ps slow), and the flat
+       check runs in every ``make check`` and ``make signoff``.
+     - ``scripts/flat_check.py``
+   * - P4
+     - The requirements ask for the hot spots to be cleared as an ECO on the
+       frozen database. Moving ten macros and the die edge is no ECO.
+     - high
+     - The change is made before the database freeze, as an architecture
+       change that the specification records, and the IR ECO then starts
+       from the frozen database.
+     - the ECO's own sign-off configuration and its ``frozen`` check
+   * - P5
+     - The sign-off command loads each partition at one node per M6 pin on
+       its centre line. In the scratch build its drop was 1.70% and 1.71%
+       (limit 1.6%), of which 2.1 mV lay in the single V6 array under the
+       node and 9.2 mV in M8 and M9.
+     - medium
+     - One M7 pair straddles each partition's centre line, and the
+       partition's M6 pins are 0.416 um wide, so each crossing takes ten
+       cuts instead of six (1.47% and 1.49% in a diagnostic run of the
+       command's own script).
+     - sign-off ``ir`` of ``rcf_top``
+   * - P6
+     - The top's configuration still fed the old die's bump points, which
+       still landed on the 2 um M9 straps, so the figure moved little while
+       the configuration no longer described the layout.
+     - low
+     - The points are copied from the floorplan's output, and the own
+       checks compare the two (check ``bumps``).
+     - ``scripts/flat_ir.py bumps``
+   * - P7
+     - The plan stated that the sign-off command adds ``power.macro_mw`` to
+       each macro's Liberty power. No configuration sets that key. The 3.8 mW
+       of each SRAM is the Liberty's own power at the virus workload.
+     - low
+     - The specification states the Liberty figure alone. The budget stands,
+       since 3.8 mW is above the 3 mW rule.
+     - sign-off ``power`` of ``rcf_fit``
+   * - P8
+     - With 0.544 um M6 pins the partition's channels overflowed in global
+       routing, and with the top placed at 0.60 density its spine overflowed
+       by one M5 track over a table macro.
+     - medium
+     - M6 pins of 0.416 um, and the top placed at 0.58 density.
+     - route reports of both levels
+
+The review also worked these cases and found that they held. The limit of
+2.4% at virus power is 3% at 1.25 times the load, shared as 0.8% in a
+partition and 1.6% at the top per rail. The flat drop of the scratch build
+was 0.98% VDD and 0.92% VSS for the die and 0.89% and 0.90% for the top's
+share, against 2.33% and 2.70% and 2.20% and 2.57% before. The SRAM read
+path through the nine-to-five rotation kept 91.9 ps of slack at the slow
+corner (103.0 ps before), and the longest bank-to-register run fell from
+189.4 to 155.6 um. The top routes no signal over a partition, so the dense
+M7 there takes no track that the top needs. The 131 ingest and 131 results
+pins fit the 10.4 um channels. The mirrored partitions' M4 pins land on the
+top's tracks, and the route stage counts none off them. The outlines stay
+within their goals (25,704 and 138,150 um2), and the partition keeps its
+62% starting utilization and 1.2:1 shape.

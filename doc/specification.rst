@@ -514,12 +514,21 @@ Floorplan
 
 The partition's core is sized from its synthesized netlist with the scan
 flops already in place, at 62% utilization and a width of 1.2 times its
-height. The nine banks and the captured macro stand flush with the north and
-south core edges in pairs whose pins face a shared 10.8 um channel. The
-window logic lies between the two macro rows and the lanes between the window
-and the east edge, where every signal pin sits. ``clk`` and the ``coef_``
-pins take the north end of that edge, which faces the die centre in
-``u_fit0``. Signals route on M2 to M6.
+height. The nine banks and the captured macro stand in one row, flush with
+the north core edge, in pairs whose pins face a shared 10.8 um channel. From
+west to east the pairs are bank 8 and the captured macro, then banks 0 and
+1, 2 and 3, 4 and 5, 6 and 7. Each pair starts a whole number of M5 strap
+pitches (5.4 um) after the first, so that every channel holds two strap
+pairs of each rail. The window logic and the lanes lie south of the row, and
+the east edge holds every signal pin. ``clk`` and the ``coef_`` pins take
+the north end of that edge. Signals route on M2 to M6.
+
+The row stands on the north edge because of the die's supply. In every
+orientation at the top, the partition's south-west corner is a die corner,
+which the bumps feed worst, and its north edge faces the die's horizontal
+centre line. The ten macros draw about 38 mW of the partition's 74 mW, and
+with five banks and the captured macro in the south-west corner the die's
+corners dropped up to 2.70% against 2.4% (runs/009_fresh_build_and_flat_drop.rst).
 
 The top is a 3:2 rectangle. The four partitions stand against the west and
 east die edges, two on each side, and the spine between them holds the top's
@@ -534,18 +543,28 @@ u_fit2    south-east  MY           64 to 95
 u_fit3    north-east  R180         96 to 127
 ========  ==========  ===========  =============================================
 
-The north and south partitions of each side are 10.9 um apart, and the
+The north and south partitions of each side are 10.4 um apart, and the
 ingest bus (west) and the results bus (east) run in these channels to the
-spine. Every gap that holds no logic is at most 12 um. AHB, TAP, scan, clock
+spine. The die's height is the smallest whole number of rows that holds two
+partitions and at least 10.2 um between them and keeps the mirrored north
+partitions' M4 pins on the top's M4 tracks (pitch 0.048 um, offset
+0.012 um). That holds where the height less 0.024 um is a whole number of
+track pitches. Every gap that holds no logic is at most 12 um. AHB, TAP, scan, clock
 and reset pins sit on the south edge of the spine. The top routes signals to
 M7.
 
 The partition's power grid has M1 and M2 rails and M5 and M6 straps at the
-kit's pitch of 5.4 um. The partition's M6 straps are its power pins. The top
+kit's pitch of 5.4 um. The partition's M6 straps are its power pins, 0.416 um
+wide, so that each crossing with a top M7 strap takes a via array of ten
+cuts, against six on a 0.288 um strap. The top
 has the same rails and M5 and M6 straps in the spine, M7 straps at a 10.8 um
-pitch over the whole die joined to the partitions' M6 pins, and M8 and M9
-straps up to a VDD/VSS bump array at a 50 um pitch in a checkerboard (9 x 6
-bumps). M8 and M9 are power layers only, with 2 um straps (the widest the
+pitch in the spine and the channels, and M8 and M9 straps up to a VDD/VSS
+bump array at a 50 um pitch in a checkerboard (9 x 6 bumps). Over the
+partitions, where the top routes no signal, M7 carries power alone: 0.544 um
+straps (the widest in the layer's width table) in VDD/VSS pairs at a 1.44 um
+pitch, with a via array at every crossing with a partition's M6 pins and
+with the M8 straps. One pair straddles each partition's centre line, so that
+every M6 pin is tapped within 0.4 um of its middle. M8 and M9 are power layers only, with 2 um straps (the widest the
 kit allows) in pairs at a 6.25 um pitch, because their sheet resistance
 (0.4 ohm a square) would else dominate the drop from the bumps to the
 partitions. A bump's 16 um pad lands on every strap of its own net under it.
@@ -558,8 +577,9 @@ figure is used.
 Note that every corner of a checkerboard holds a bump of one rail only. The
 bottom corners of this die have VDD bumps and the top corners VSS bumps, so
 the other rail reaches each corner from bumps 50 to 70 um away, over M8 and
-M9. The flat analysis (``make flat-ir``) finds the die's worst drop there,
-above the limits (runs/009_fresh_build_and_flat_drop.rst).
+M9. No assignment does better there, because in a checkerboard both
+neighbours of a corner bump already belong to the other rail. The corners
+therefore hold no macro (runs/010_static_drop_closure.rst).
 
 The two table macros face a 21.6 um pin channel at the die centre. In a
 10.8 um channel the cells between them dropped 2.3% with the straps at twice
@@ -576,8 +596,8 @@ figure                      rcf_fit           rcf_top (own)
 ==========================  ================  ================
 cells after synthesis       73,416            28,009
 registers                   10,292            6,685
-core at the floorplan       173.2 x 144.2 um  453.9 x 301.9 um
-die                         175.4 x 146.5 um  456.1 x 304.0 um
+core at the floorplan       173.2 x 144.2 um  453.1 x 301.3 um
+die                         175.4 x 146.5 um  455.2 x 303.5 um
 utilization at floorplan    62.6%             n/a
 ==========================  ================  ================
 
@@ -589,9 +609,9 @@ solver takes about 16,600 cells, and control, crossings, the broadcast and
 the write buses the rest. Nothing was added or removed to meet either
 estimate.
 
-The top's width is two partitions and the spine, 2 x 175.4 + 105.3 =
-456.1 um, and its height two partitions and the channel, 2 x 146.5 + 10.9 =
-304.0 um, which is 3:2.
+The top's width is two partitions and the spine, 2 x 175.4 + 104.4 =
+455.2 um, and its height two partitions and the channel, 2 x 146.5 + 10.4 =
+303.5 um, which is 3:2.
 
 After routing, a threshold-voltage ECO swaps the cells of every path within
 10 ps of the clock at the slow corner from regular to low Vt, and on paths
