@@ -140,6 +140,28 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
 reason = "the AHB-Lite slave takes each beat alone, so SEQ is handled as NONSEQ and BUSY as IDLE, and it ignores the protection bits"
 
+# Bound checks
+# The design's bench must stay at the ports, so the checks bound inside the
+# design (clock-gate cells, register file) run as a second bench with the
+# same runs. Keep its plusargs equal to those of designs/rcf_top.json.
+[[extra_bench]]
+top = "rcf_tb"
+files = ["tb/rcf_stream_check.sv", "tb/rcf_tb.sv", "tb/rcf_bound_checks.sv"]
+plusargs = [
+  "+test=virus",
+  "+test=random +seed=1",
+  "+test=backpressure +seed=2",
+  "+test=ahb",
+  "+test=bist +sram_fault=u_fit0.u_banks.u_bank3.u_macro +sram_fault_ns=40000",
+  "+test=reset_core",
+  "+test=reset_ahb",
+  "+test=reset_all +seed=3",
+  "+test=singular",
+  "+test=width",
+  "+test=restart",
+  "+test=params"
+]
+
 # Power
 # Each rail is fed at its own bumps, 9 x 6 at a 50 um pitch in a checkerboard.
 # A bump's 16 um pad lands on every M9 strap of its net under it, with points

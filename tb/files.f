@@ -40,3 +40,4 @@ tb/cells/AO22x1_ASAP7_75t_R.sv
 tb/cells/ICGx1_ASAP7_75t_R.sv
 tb/rcf_stream_check.sv
 tb/rcf_tb.sv
+tb/rcf_bound_checks.sv
