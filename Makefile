@@ -500,6 +500,30 @@ scan-flush-%: $(BUILD)/%/eco.odb $(FIT)/eco.odb
 	@$(RUN_CHECK) scan-flush-$* python3 $(ROOT)/scripts/scan_flush.py $(BUILD)/$*/eco.v \
 	  $(SCAN_FLUSH_$*) --build $(BUILD)/scan/$*
 
+# Pictures for the run records, from the final layouts and drop files
+# The layouts are drawn 800 pixels wide, and each drop map spans the
+# level's limit: 0.8% in the partition, 1.6% at the top, 2.4% for the die.
+RUN_PICTURES := $(ROOT)/runs
+.PHONY: run-pictures
+run-pictures:
+	@for stage in place eco; do \
+	  name=$$( [ $$stage = eco ] && echo routed || echo place ); \
+	  env LEVEL=rcf_fit LEVEL_DIR=$(FIT) PICTURE_STAGE=$$stage PICTURE_WIDTH=800 \
+	    PICTURE_OUT=$(RUN_PICTURES)/rcf_fit_$$name.png $(VIEWER_RUN) $(ROOT)/flow/common/picture.tcl || exit 1; \
+	  env LEVEL=rcf_top LEVEL_DIR=$(TOP) PICTURE_STAGE=$$stage PICTURE_WIDTH=800 ECO_FAST_LEF=$(ECO_FAST_LEF) \
+	    BLOCK_DIR=$$( [ $$stage = eco ] && echo $(FIT)/routed_views || echo $(FIT)/views ) \
+	    PICTURE_OUT=$(RUN_PICTURES)/rcf_top_$$name.png $(VIEWER_RUN) $(ROOT)/flow/common/picture.tcl || exit 1; \
+	done
+	@for rail in VDD VSS; do \
+	  lower=$$(echo $$rail | tr A-Z a-z); \
+	  python3 $(ROOT)/scripts/ir_map.py $(SIGNOFF_OUT)/rcf_fit/ir/$$rail.voltage.csv $$rail \
+	    $(RUN_PICTURES)/rcf_fit_ir_$$lower.png --limit 0.8 --bin 1 --scale 4 || exit 1; \
+	  python3 $(ROOT)/scripts/ir_map.py $(SIGNOFF_OUT)/rcf_top/ir/$$rail.voltage.csv $$rail \
+	    $(RUN_PICTURES)/rcf_top_ir_$$lower.png --limit 1.6 --bin 2 --scale 2 || exit 1; \
+	  python3 $(ROOT)/scripts/ir_map.py $(FLAT_IR_DIR)/$$rail.voltage.csv $$rail \
+	    $(RUN_PICTURES)/die_flat_ir_$$lower.png --limit 2.4 --bin 2 --scale 2 || exit 1; \
+	done
+
 # Flat static drop of the die, after both whole sign-off runs
 # The partitions' cells and grids are copied into the top, each instance at
 # the power of its level's sign-off run, and the die is fed at its bumps.

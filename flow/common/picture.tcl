@@ -22,9 +22,14 @@ if {[info exists ::env(BLOCK_DIR)]} {
 }
 read_def [file join $level_dir $stage.def]
 
-# Draw every layer at 0.1 um a pixel
+# Draw every layer at 0.1 um a pixel, or at a given width
 # The viewer takes no display controls outside its window, so the picture
 # shows its default layers and nets.
-set image [file join $level_dir reports $::env(LEVEL)_$stage.png]
-save_image -resolution 0.1 $image
+if {[info exists ::env(PICTURE_OUT)]} {
+  set image $::env(PICTURE_OUT)
+  save_image -width $::env(PICTURE_WIDTH) $image
+} else {
+  set image [file join $level_dir reports $::env(LEVEL)_$stage.png]
+  save_image -resolution 0.1 $image
+}
 puts "picture: $image"
