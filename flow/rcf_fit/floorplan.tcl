@@ -92,6 +92,28 @@ proc place_pairs {pairs indexes row} {
 place_pairs $pairs $north_pairs north
 place_pairs $pairs $south_pairs south
 
+# Find the gaps between the backs of two pairs
+# A gap of a few microns holds a sliver of rows whose cells reach their nets
+# only over the macros, where M4 is blocked, and global routing overflowed
+# there. The rows in each gap are removed once the taps are in.
+set backs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend backs [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+set backs [lsort -integer -index 0 $backs]
+set gaps {}
+foreach left [lrange $backs 0 end-1] right [lrange $backs 1 end] {
+  lassign $left left_x0 left_x1 left_y0 left_y1
+  lassign $right right_x0 right_x1 right_y0 right_y1
+  set gap [expr {($right_x0 - $left_x1) / double($dbu)}]
+  if {$gap > 0 && $gap < $pin_channel} {
+    lappend gaps [list $left_x1 [expr {max($left_y0, $right_y0)}] $right_x0 [expr {min($left_y1, $right_y1)}]]
+  }
+}
+
 # Keep cells off the macro halos
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
@@ -107,6 +129,40 @@ foreach inst [$block getInsts] {
 # Insert taps
 tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
   -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Remove the rows in the gaps between pairs, with their taps
+set taps {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $tap_master} {
+    lappend taps $inst
+  }
+}
+foreach gap $gaps {
+  lassign $gap gap_x0 gap_y0 gap_x1 gap_y1
+  set margin [[[lindex [$block getRows] 0] getBBox] dy]
+  set rows 0
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $gap_x0 && [$box xMax] <= $gap_x1 && [$box yMin] >= $gap_y0 - $margin
+        && [$box yMax] <= $gap_y1 + $margin} {
+      odb::dbRow_destroy $row
+      incr rows
+    }
+  }
+  set kept {}
+  foreach inst $taps {
+    set box [$inst getBBox]
+    if {[$box xMin] >= $gap_x0 && [$box xMax] <= $gap_x1 && [$box yMin] >= $gap_y0 - $margin
+        && [$box yMax] <= $gap_y1 + $margin} {
+      odb::dbInst_destroy $inst
+    } else {
+      lappend kept $inst
+    }
+  }
+  set taps $kept
+  puts [format "floorplan: %d rows removed in the %.2f um gap at x %.2f" $rows \
+    [expr {($gap_x1 - $gap_x0) / double($dbu)}] [expr {$gap_x0 / double($dbu)}]]
+}
 
 # Build the power grid
 build_block_grid

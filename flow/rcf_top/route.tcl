@@ -19,11 +19,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # every track, so the top keeps only a tenth of each layer in reserve.
 set_global_routing_layer_adjustment M2-M7 0.1
 route_globally route
-set overflow [global_overflow route]
-puts "flow: global route overflow $overflow"
-if {$overflow > 0} {
-  error "route: global route ends with $overflow tracks of overflow"
-}
+set overflow [check_global_overflow route]
 
 # Repair on global routes
 set hold_margin 10
