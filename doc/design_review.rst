@@ -6,7 +6,8 @@ finding as a concrete case. The table keeps every case that held, with the
 fix that the specification now carries and the test or run that covers it.
 Rows S1 and S2 come from a second reading of the plan. Rows F1 and F2 are
 the RTL changes that the first whole sign-off runs called for
-(runs/008_first_signoff.rst), the last before the RTL freeze. Rows P1 to P8
+(runs/008_first_signoff.rst). Row F3 is the change that moved the RTL freeze
+(runs/010_static_drop_closure.rst). Rows P1 to P8
 come from a review of the floorplan and power-grid change that closed the
 static drop (runs/010_static_drop_closure.rst). It was read against the
 requirements, the specification and a scratch build of the change, and the
@@ -153,6 +154,19 @@ changes to the architecture or the RTL add rows here.
      - The checks moved into the partition's unit bench, bound to every
        write port. The RTL's function is unchanged.
      - unit bench ``bad_burst`` run (fails on the check as it should)
+   * - F3
+     - The lane sum readout left its index at 14 after the 14th sum, so the
+       selection read ``lane_acc[lane][14]``, past the end of the array, in
+       every cycle between readouts. The value was never used while
+       ``acc_valid`` was low, but the equivalence check had to take an x of
+       the RTL as a don't-care.
+     - low
+     - The index holds on the last sum, and a bound bench check asserts
+       that the register file's reads stay in range. A strict equivalence
+       run (``golden_x: free``) of the partition ended with no proof within
+       its budget, so the check keeps an x of the RTL as a don't-care.
+     - equivalence of both levels; the bound checks of the second sign-off
+       bench
    * - P1
      - With the ten macros in one north row, the partition's own drop rose
        to 0.84% on VDD and 0.82% on VSS (limit 0.8%). The worst cells were

@@ -270,6 +270,9 @@ The macros hold one stripe, so the next tile's first beat is accepted once
 the last sweep of the current tile has ended. While the fourth solve and the
 record run, the next tile loads.
 
+These figures are limits. The exact counts of the design are given in
+"Control details", "Iteration timing".
+
 Results record
 --------------
 
@@ -651,13 +654,15 @@ scan chain length                              700 flops           ``scripts/che
 RTL freeze
 ----------
 
-The RTL is frozen at commit df4b84b. The last changes before the freeze were
-made for the first whole sign-off runs (runs/008_first_signoff.rst): the
-reset synchronizers' test bypass became a kit cell (crossing check), and the
+The RTL was first frozen at commit df4b84b, after the changes that the first
+whole sign-off runs called for (runs/008_first_signoff.rst): the reset
+synchronizers' test bypass became a kit cell (crossing check), and the
 write-port checks moved from the RTL into the partition's unit bench
-(gate-level runs from a random start). A later change of the RTL needs a
-reason from a report, a review or a failing test, entered in
-doc/design_review.rst.
+(gate-level runs from a random start). One change followed (row F3 of
+doc/design_review.rst): the lane sum readout holds its index on the last
+sum, so that no reachable read leaves an array's range. The RTL is frozen again at the commit that the README names
+with the database freeze. A later change of the RTL needs a reason from a
+report, a review or a failing test, entered in doc/design_review.rst.
 
 After the freeze, the SRAM simulation models in ``rtl/sim`` gained a
 stuck-at fault that a plusarg switches on, for the bench's BIST failure
@@ -665,8 +670,10 @@ check (commit bc9af10). They are not synthesized, and the design's RTL is
 unchanged.
 
 The die outlines that the 62% starting utilization gave are
-175.41 x 146.54 um for ``rcf_fit`` and 456.08 x 304.02 um for ``rcf_top``
-(the ASAP7 coordinates of the routed DEFs, origin at 0, 0).
+175.41 x 146.54 um for ``rcf_fit`` and 455.22 x 303.48 um for ``rcf_top``
+(the ASAP7 coordinates of the routed DEFs, origin at 0, 0). The top's
+outline was 456.08 x 304.02 um at the first freeze and shrank with the die
+height that keeps the mirrored partitions' pins on track.
 
 Control details
 ---------------
@@ -767,6 +774,95 @@ cycles and 1 cycle after that read. ``sweep_start`` reaches the partitions 6
 cycles after the read, or later if a partition is still busy. A tile's
 fourth ``sweep_start`` also waits until the previous record's beat 1 has
 been taken.
+
+Iteration timing
+~~~~~~~~~~~~~~~~
+
+Every iteration takes exactly 2,255 cycles from the solver's ``prep_start``
+to its ``solve_done``. Each count below is the difference of the cycle
+numbers of two events, which is how ``ITER_CYCLES`` counts. The cycle of an
+event is the cycle in which its one-cycle pulse is high, or for a beat on a
+port the cycle in which valid and ready are both high.
+
+=====================  ===============================  ======
+from                   to                               cycles
+=====================  ===============================  ======
+``prep_start``         ``prep_done``                    8
+``prep_done``          table read                       1
+table read             ``sweep_start`` at the           6
+                       partitions
+``sweep_start``        first ``acc_valid``              2,065
+first ``acc_valid``    last ``acc_valid``               13
+last ``acc_valid``     ``solve_done``                   162
+``prep_start``         ``solve_done``                   2,255
+=====================  ===============================  ======
+
+The 13 cycles carry the 14 sums, one a cycle. The 162 cycles are the
+solver's program after its last total. :doc:`solver`, "Sequence" gives them
+as 161, because it counts from the cycle after the last ``acc_valid``.
+
+The sweep latency from ``sweep_start`` to the first ``acc_valid`` follows
+from the partition's pipeline:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - stage
+     - cycles
+   * - ``sweep_start`` to the first word fetch (the partition's input
+       register)
+     - 1
+   * - the 32 tile rows of 128 / 2 words, one fetch a cycle, up to the extra
+       fetch that completes the last row and reads nothing
+     - 2,048
+   * - that fetch to the lanes' input (bank address register, macro read,
+       window register)
+     - 3
+   * - the lanes' nine pipeline stages, and the cycle in which the readout
+       finds every lane idle
+     - 10
+   * - the lane sum's index, selection and addition registers
+     - 3
+
+With two lanes the latency is therefore 32 x 128 / 2 + 17 = 2,065 cycles to
+the first ``acc_valid`` and 2,078 cycles to the last. The 32 rows are the
+tile's 128 rows over four partitions, which all run in the same cycles.
+
+None of these counts depends on the tile's data, its parameters or the
+settings. The fetch, the lane pipeline and the readout run on fixed counters
+and shift registers. The solver issues its fixed program by a scoreboard of
+register addresses, and every operation has a fixed latency (6 cycles for a
+multiply-add, 10 for a reciprocal square root). A NaN, a clamped step or a
+failed pivot changes values only.
+
+A tile takes exactly 9,034 cycles from the cycle that accepts its last beat
+to the first cycle with ``result_valid`` high:
+
+==============================  ==============================  ======
+from                            to                              cycles
+==============================  ==============================  ======
+last beat accepted              first ``prep_start``            5
+``prep_start``                  ``solve_done``, each of four    2,255
+``solve_done``                  next ``prep_start``             2
+fourth ``solve_done``           ``result_valid`` rises          3
+last beat accepted              ``result_valid`` rises          9,034
+==============================  ==============================  ======
+
+The total is 5 + 4 x 2,255 + 3 x 2 + 3. ``TILE_CYCLES`` is therefore
+``LOAD_CYCLES`` plus 9,034, which is 12,169 for a tile loaded without gaps.
+
+Only the fourth iteration can take longer, and only because of the previous
+record. Its ``sweep_start`` comes 6,791 cycles after the last beat is
+accepted (5 + 3 x 2,257 + 15) while no record is waiting. If the previous
+record's beat 1 is still held then, ``sweep_start`` comes in the third
+cycle after the cycle that takes it. With ``E`` the cycle that accepts the
+tile's last beat and ``T`` the cycle that takes the previous record's beat
+1, the fourth iteration, ``ITER_CYCLES`` and the count above all grow by
+``max(0, T + 3 - (E + 6,791))`` cycles. The wait for ``wr_busy`` and
+``sweep_busy`` never acts. The bank writes of the last beat end within 4
+cycles, long before the first ``sweep_start`` at 20 cycles, and the next
+tile's beats are accepted only after the fourth sweep has returned its sums.
 
 Records and counters
 ~~~~~~~~~~~~~~~~~~~~

@@ -23,8 +23,13 @@ module rcf_lane_sum #(
       active <= 1'b1;
       index <= '0;
     end else if (active) begin
+      // Hold the index on the last sum, so that the selection never reads
+      // past the 14 sums and the partition's outputs stay defined between
+      // readouts
       active <= (index != 4'd13);
-      index <= index + 4'd1;
+      if (index != 4'd13) begin
+        index <= index + 4'd1;
+      end
     end
   end
 
