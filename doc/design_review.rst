@@ -249,7 +249,7 @@ path through the nine-to-five rotation kept 91.9 ps of slack at the slow
 corner (103.0 ps before), and the longest bank-to-register run fell from
 189.4 to 155.6 um. The top routes no signal over a partition, so the dense
 M7 there takes no track that the top needs. The 131 ingest and 131 results
-pins fit the 10.4 um channels. The mirrored partitions' M4 pins land on the
+pins fit the channels (10.4 um in the reviewed build, 11.1 um now). The mirrored partitions' M4 pins land on the
 top's tracks, and the route stage counts none off them. The outlines stay
-within their goals (25,704 and 138,150 um2), and the partition keeps its
+within their goals (25,704 and 138,150 um2 in the reviewed build, 25,578 and 138,150 um2 now), and the partition keeps its
 62% starting utilization and 1.2:1 shape.

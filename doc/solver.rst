@@ -72,6 +72,14 @@ interval                                     cycles
 last ``acc_valid`` to ``solve_done``         161
 ===========================================  ======
 
+The first two intervals are differences of cycle numbers: ``prep_done`` is
+high 8 cycles after the cycle of ``prep_start``, and a total is in the
+register file from the sixth cycle after its ``acc_valid``. The last interval
+is counted from the cycle after the last ``acc_valid``, as the unit test
+counts it. As a difference of cycle numbers, the way ``ITER_CYCLES`` counts,
+``solve_done`` comes 162 cycles after the last ``acc_valid``
+(:doc:`specification`, "Control details", "Iteration timing").
+
 The limits are 15 cycles for the conversion and 200 cycles (30 for the
 reduce and 170 for the solve and update) from the last ``acc_valid`` to
 ``solve_done``. Most of the solve time is the chain of dependent operations

@@ -546,7 +546,7 @@ u_fit2    south-east  MY           64 to 95
 u_fit3    north-east  R180         96 to 127
 ========  ==========  ===========  =============================================
 
-The north and south partitions of each side are 10.4 um apart, and the
+The north and south partitions of each side are 11.1 um apart, and the
 ingest bus (west) and the results bus (east) run in these channels to the
 spine. The die's height is the smallest whole number of rows that holds two
 partitions and at least 10.2 um between them and keeps the mirrored north
@@ -597,23 +597,23 @@ that runs/runs.rst names.
 ==========================  ================  ================
 figure                      rcf_fit           rcf_top (own)
 ==========================  ================  ================
-cells after synthesis       73,416            28,009
+cells after synthesis       72,396            28,008
 registers                   10,292            6,685
-core at the floorplan       173.2 x 144.2 um  453.1 x 301.3 um
-die                         175.4 x 146.5 um  455.2 x 303.5 um
-utilization at floorplan    62.6%             n/a
+core at the floorplan       172.8 x 143.9 um  453.1 x 301.3 um
+die                         175.0 x 146.2 um  455.2 x 303.5 um
+utilization at floorplan    62.5%             n/a
 ==========================  ================  ================
 
-A lane synthesizes to about 28,500 cells, so the partition comes to 73,416
-cells with ``LANES = 2`` and would come to about 44,500 with one lane. Two
-lanes are therefore built, 1,600 cells below the planned 75,000. The top's
-own logic is 28,009 cells, 20% below the plan's estimate of 35,000: the
+A lane synthesizes to about 28,000 cells, so the partition comes to 72,396
+cells with ``LANES = 2`` and would come to about 44,000 with one lane. Two
+lanes are therefore built, 2,600 cells below the planned 75,000. The top's
+own logic is 28,008 cells, 20% below the plan's estimate of 35,000: the
 solver takes about 16,600 cells, and control, crossings, the broadcast and
 the write buses the rest. Nothing was added or removed to meet either
 estimate.
 
-The top's width is two partitions and the spine, 2 x 175.4 + 104.4 =
-455.2 um, and its height two partitions and the channel, 2 x 146.5 + 10.4 =
+The top's width is two partitions and the spine, 2 x 175.0 + 105.3 =
+455.2 um, and its height two partitions and the channel, 2 x 146.2 + 11.1 =
 303.5 um, which is 3:2.
 
 After routing, a threshold-voltage ECO swaps the cells of every path within
@@ -670,10 +670,11 @@ check (commit bc9af10). They are not synthesized, and the design's RTL is
 unchanged.
 
 The die outlines that the 62% starting utilization gave are
-175.41 x 146.54 um for ``rcf_fit`` and 455.22 x 303.48 um for ``rcf_top``
-(the ASAP7 coordinates of the routed DEFs, origin at 0, 0). The top's
-outline was 456.08 x 304.02 um at the first freeze and shrank with the die
-height that keeps the mirrored partitions' pins on track.
+174.98 x 146.18 um for ``rcf_fit`` and 455.22 x 303.48 um for ``rcf_top``
+(the ASAP7 coordinates of the routed DEFs, origin at 0, 0). At the first
+freeze they were 175.41 x 146.54 um and 456.08 x 304.02 um. The partition
+shrank with the lane sum change, and the top with the die height that keeps
+the mirrored partitions' pins on track.
 
 Control details
 ---------------
@@ -798,8 +799,9 @@ last ``acc_valid``     ``solve_done``                   162
 =====================  ===============================  ======
 
 The 13 cycles carry the 14 sums, one a cycle. The 162 cycles are the
-solver's program after its last total. :doc:`solver`, "Sequence" gives them
-as 161, because it counts from the cycle after the last ``acc_valid``.
+reduce of the last sums and the rest of the solver's program.
+:doc:`solver`, "Sequence" gives them as 161, because it counts from the
+cycle after the last ``acc_valid``.
 
 The sweep latency from ``sweep_start`` to the first ``acc_valid`` follows
 from the partition's pipeline:
@@ -845,24 +847,25 @@ from                            to                              cycles
 last beat accepted              first ``prep_start``            5
 ``prep_start``                  ``solve_done``, each of four    2,255
 ``solve_done``                  next ``prep_start``             2
-fourth ``solve_done``           ``result_valid`` rises          3
-last beat accepted              ``result_valid`` rises          9,034
+fourth ``solve_done``           first ``result_valid``          3
+last beat accepted              first ``result_valid``          9,034
 ==============================  ==============================  ======
 
 The total is 5 + 4 x 2,255 + 3 x 2 + 3. ``TILE_CYCLES`` is therefore
 ``LOAD_CYCLES`` plus 9,034, which is 12,169 for a tile loaded without gaps.
 
 Only the fourth iteration can take longer, and only because of the previous
-record. Its ``sweep_start`` comes 6,791 cycles after the last beat is
-accepted (5 + 3 x 2,257 + 15) while no record is waiting. If the previous
-record's beat 1 is still held then, ``sweep_start`` comes in the third
-cycle after the cycle that takes it. With ``E`` the cycle that accepts the
-tile's last beat and ``T`` the cycle that takes the previous record's beat
-1, the fourth iteration, ``ITER_CYCLES`` and the count above all grow by
+record. While no record is waiting, its ``sweep_start`` comes 6,791 cycles
+after the last beat is accepted (5 + 3 x (2,255 + 2) + 15). If the previous
+record's beat 1 is still held then, ``sweep_start`` comes in the third cycle
+after the cycle that takes it. With ``E`` the cycle that accepts the tile's
+last beat and ``T`` the cycle that takes the previous record's beat 1, the
+fourth iteration, ``ITER_CYCLES`` and the count above all grow by
 ``max(0, T + 3 - (E + 6,791))`` cycles. The wait for ``wr_busy`` and
 ``sweep_busy`` never acts. The bank writes of the last beat end within 4
-cycles, long before the first ``sweep_start`` at 20 cycles, and the next
-tile's beats are accepted only after the fourth sweep has returned its sums.
+cycles, long before the first ``sweep_start`` 20 cycles after the last beat,
+and the next tile's beats are accepted only after the fourth sweep has
+returned its sums.
 
 Records and counters
 ~~~~~~~~~~~~~~~~~~~~

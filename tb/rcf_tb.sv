@@ -55,6 +55,12 @@ module rcf_tb;
   localparam real RESET_AHB_NS    = 16.0;
   localparam real RESET_TAP_NS    = 40.0;
 
+  // Exact cycle counts, as differences of cycle numbers
+  localparam int ITERATION_CYCLES    = 2255;
+  localparam int RUN_CYCLES          = 9034;
+  localparam int FOURTH_SWEEP_CYCLES = 6791;
+  localparam int RECORD_SWEEP_CYCLES = 3;
+
   // Bench sizes
   localparam int SLOTS       = 5;
   localparam int TABLE_LINES = 256 * 13 + 1;
@@ -197,6 +203,7 @@ module rcf_tb;
   logic [127:0] exp_mask1 [RECORDS];
   string        exp_name [RECORDS];
   longint       exp_first_cycle [RECORDS];
+  longint       exp_last_cycle [RECORDS];
   int           exp_head;
   int           exp_tail;
 
@@ -209,6 +216,8 @@ module rcf_tb;
   bit           rec_beat0_taken;
   bit           rec_valid_seen;
   longint       rec_valid_cycle;
+  longint       rec_taken_cycle;
+  longint       rec_iteration [RECORDS];
   logic [127:0] rec_partial;
 
   // Tile driver progress
@@ -438,9 +447,11 @@ module rcf_tb;
     rec_beat0_taken = 1'b0;
     rec_valid_seen = 1'b0;
     rec_seq = 0;
+    rec_taken_cycle = -1_000_000;
   endtask
 
-  task automatic push_record(input int slot, input int kind, input logic [127:0] flags, input longint first_cycle);
+  task automatic push_record(input int slot, input int kind, input logic [127:0] flags,
+                             input longint first_cycle, input longint last_cycle);
     logic [127:0] beat1;
     int index;
     index = exp_tail % RECORDS;
@@ -449,6 +460,7 @@ module rcf_tb;
     exp_beat1[index] = beat1;
     exp_name[index] = case_name[slot];
     exp_first_cycle[index] = first_cycle;
+    exp_last_cycle[index] = last_cycle;
     if (kind == CHECK_EXACT) begin
       exp_mask0[index] = {128{1'b1}};
       exp_mask1[index] = {128{1'b1}};
@@ -459,6 +471,23 @@ module rcf_tb;
       exp_beat1[index] = {69'd0, flags[58:57], 6'd0, 3'd4, 16'd0, 32'd0};
     end
     exp_tail++;
+  endtask
+
+  // Check the cycles from the tile's last beat to its record
+  // The fourth sweep waits while the previous record's beat 1 is held, and
+  // the fourth iteration grows by that wait. rec_valid_cycle is the edge that
+  // raises result_valid, so the first cycle with it high is one later.
+  task automatic check_run_cycles(input string name, input longint last_cycle);
+    longint wait_cycles;
+    longint run_cycles;
+    wait_cycles = rec_taken_cycle + RECORD_SWEEP_CYCLES - (last_cycle + FOURTH_SWEEP_CYCLES);
+    if (wait_cycles < 0)
+      wait_cycles = 0;
+    run_cycles = rec_valid_cycle + 1 - last_cycle;
+    if (run_cycles != RUN_CYCLES + wait_cycles)
+      fail($sformatf("%s: %0d cycles from the last beat to result_valid, the specification gives %0d",
+                     name, run_cycles, RUN_CYCLES + wait_cycles));
+    rec_iteration[rec_count % RECORDS] = ITERATION_CYCLES + wait_cycles;
   endtask
 
   task automatic compare_record(input logic [127:0] beat0, input logic [127:0] beat1);
@@ -478,6 +507,7 @@ module rcf_tb;
     if (((beat1 ^ want1) & exp_mask1[index]) !== 128'd0)
       fail($sformatf("%s record beat 1 is %h, expected %h", exp_name[index], beat1, want1));
     rec_tile_cycles[rec_count % RECORDS] = rec_valid_cycle - exp_first_cycle[index];
+    check_run_cycles(exp_name[index], exp_last_cycle[index]);
     rec_beat0[rec_count % RECORDS] = beat0;
     rec_beat1[rec_count % RECORDS] = beat1;
     $display("[%t] %s: record %0d (%s, sequence %0d) b=%h s=%h g=%h o=%h flags=%h",
@@ -505,6 +535,7 @@ module rcf_tb;
           if (result_last !== 1'b1)
             fail("result_last not set on record beat 1");
           compare_record(rec_partial, result_data);
+          rec_taken_cycle = cycle;
           rec_beat0_taken = 1'b0;
           rec_valid_seen = 1'b0;
         end
@@ -1019,7 +1050,7 @@ module rcf_tb;
     if (first == 0 && count == BEATS) begin
       tile_load_cycles[tiles_sent % RECORDS] = last_beat_cycle - first_cycle;
       note($sformatf("%s: tile %0d loaded in %0d cycles", case_name[slot], tiles_sent, last_beat_cycle - first_cycle));
-      push_record(slot, kind, flags, first_cycle);
+      push_record(slot, kind, flags, first_cycle, last_beat_cycle);
       tiles_sent++;
     end
   endtask
@@ -1138,8 +1169,20 @@ module rcf_tb;
   // Common checks
 
   task automatic check_counts(input int tiles, input int errors);
+    logic [31:0] iteration_register;
+    longint expected;
     reg_check(REG_TILE_COUNT, 32'(tiles));
     reg_check(REG_ERR_COUNT, 32'(errors));
+
+    // Compare the last record's longest iteration
+    if (tiles > 0 && rec_count > 0) begin
+      expected = rec_iteration[(rec_count - 1) % RECORDS];
+      reg_read(REG_ITER_CYCLES, iteration_register);
+      if (longint'(iteration_register) != expected)
+        fail($sformatf("ITER_CYCLES is %0d, the specification gives %0d", iteration_register, expected));
+      else
+        note($sformatf("ITER_CYCLES %0d as specified", iteration_register));
+    end
   endtask
 
   task automatic check_finite(input int record);
@@ -2069,6 +2112,7 @@ module rcf_tb;
     rec_seq = 0;
     rec_beat0_taken = 1'b0;
     rec_valid_seen = 1'b0;
+    rec_taken_cycle = -1_000_000;
     tiles_started = 0;
     tiles_sent = 0;
     beats_accepted = 0;
