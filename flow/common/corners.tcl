@@ -38,9 +38,10 @@ proc constrain_propagated {} {
 }
 
 # Ports whose net meets logic with no buffer
-# An input may go straight into registers, macros and the partitions, and an
-# output may come straight from a register, which sign-off accepts. A gate
-# or a partition's output pin on the way counts as logic.
+# An input may go straight into registers and memory macros, and an output
+# may come straight from a register, which sign-off accepts. A gate or a
+# partition's pin on the way counts as logic: sign-off failed 17 scan inputs
+# that reached a partition's pins with no buffer.
 proc bare_ports {} {
   set block [ord::get_db_block]
   set clock_ports {}
@@ -58,7 +59,8 @@ proc bare_ports {} {
     foreach iterm [[$term getNet] getITerms] {
       set master [[$iterm getInst] getMaster]
       set name [$master getName]
-      if {$direction eq "INPUT" && ([$master isBlock] || [regexp {^(BUF|INV|HB|DFF|SDF|DHL|DLL|ICG)} $name])} {
+      set partition [expr {[info exists ::partition_master] && $name eq $::partition_master}]
+      if {$direction eq "INPUT" && (([$master isBlock] && !$partition) || [regexp {^(BUF|INV|HB|DFF|SDF|DHL|DLL|ICG)} $name])} {
         continue
       }
       if {$direction eq "OUTPUT" && (![$iterm isOutputSignal] || [regexp {^(BUF|INV|HB|DFF|SDF)} $name])} {
