@@ -557,3 +557,4 @@ unit-tests:
 	@$(RUN_CHECK) unit-fit python3 $(ROOT)/tests/unit/fit/run.py --build $(BUILD)/unit/fit
 	@$(RUN_CHECK) unit-solver python3 $(ROOT)/tests/unit/solver/run.py --build $(BUILD)/unit/solver
 include $(ROOT)/flow/handoff.mk
+include $(ROOT)/flow/ir_eco.mk
