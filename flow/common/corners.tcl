@@ -41,7 +41,8 @@ proc constrain_propagated {} {
 # An input may go straight into registers and memory macros, and an output
 # may come straight from a register, which sign-off accepts. A gate or a
 # partition's pin on the way counts as logic: sign-off failed 17 scan inputs
-# that reached a partition's pins with no buffer.
+# that reached a partition's pins with no buffer and, at the top alone
+# (port_loads_need_buffer), scan outputs whose last flop also drove gates.
 proc bare_ports {} {
   set block [ord::get_db_block]
   set clock_ports {}
@@ -63,7 +64,12 @@ proc bare_ports {} {
       if {$direction eq "INPUT" && (([$master isBlock] && !$partition) || [regexp {^(BUF|INV|HB|DFF|SDF|DHL|DLL|ICG)} $name])} {
         continue
       }
-      if {$direction eq "OUTPUT" && (![$iterm isOutputSignal] || [regexp {^(BUF|INV|HB|DFF|SDF)} $name])} {
+      if {$direction eq "OUTPUT" && [$iterm isOutputSignal] && [regexp {^(BUF|INV|HB|DFF|SDF)} $name]} {
+        continue
+      }
+      if {$direction eq "OUTPUT" && ![$iterm isOutputSignal]
+          && (![info exists ::port_loads_need_buffer] || !$::port_loads_need_buffer
+              || [regexp {^(BUF|INV|HB)} $name])} {
         continue
       }
       lappend bare [$term getName]
@@ -79,9 +85,15 @@ proc bare_ports {} {
 proc buffer_bare_ports {buffer_cell} {
   set buffers {}
   foreach name [bare_ports] {
-    set port_net [[[ord::get_db_block] findBTerm $name] getNet]
-    lappend buffers [insert_buffer -buffer_cell $buffer_cell -net [get_nets [$port_net getName]] \
-      -buffer_name port_buffer -net_name port_net]
+    set term [[ord::get_db_block] findBTerm $name]
+    if {[$term getIoType] eq "OUTPUT"} {
+      # Give the output port a buffer of its own, apart from the net's other loads
+      lappend buffers [insert_buffer -buffer_cell $buffer_cell -load_pins [get_ports $name] \
+        -buffer_name port_buffer -net_name port_net]
+    } else {
+      lappend buffers [insert_buffer -buffer_cell $buffer_cell -net [get_nets [[$term getNet] getName]] \
+        -buffer_name port_buffer -net_name port_net]
+    }
     puts "flow: buffered port $name"
   }
   if {[llength $buffers] > 0} {

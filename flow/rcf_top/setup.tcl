@@ -27,6 +27,9 @@ set macro_halo 1.08
 set pin_channel 21.6
 
 # Pins
+# Sign-off failed the top's output ports that shared their driver's net with
+# gates, so each such port gets a buffer of its own.
+set port_loads_need_buffer 1
 set west_ports {ingest_*}
 set east_ports {result_*}
 set pin_hor_layers {M4 M6}
