@@ -69,7 +69,7 @@ proc bare_ports {} {
       }
       if {$direction eq "OUTPUT" && ![$iterm isOutputSignal]
           && (![info exists ::port_loads_need_buffer] || !$::port_loads_need_buffer
-              || [regexp {^(BUF|INV|HB)} $name])} {
+              || [regexp {^(BUF|HB)} $name])} {
         continue
       }
       lappend bare [$term getName]
