@@ -194,7 +194,7 @@ changes to the architecture or the RTL add rows here.
        mean arrival lay 16.7 ps before the top's own mean.
      - medium
      - No change to the tree. The rebuilt top passed flat timing in every
-       mode and corner (hold +7.9 ps fast, +28.3 ps slow), and the flat
+       mode and corner (hold +10.5 ps fast, +26.6 ps slow in the final build), and the flat
        check runs in every ``make check`` and ``make signoff``.
      - ``scripts/flat_check.py``
    * - P4

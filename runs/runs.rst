@@ -180,6 +180,28 @@ overflow and the detailed router's DRC count. Area is the die.
      - 0
      - 138,659
      - :doc:`009_fresh_build_and_flat_drop`
+   * - 10
+     - 67d6903
+     - rcf_fit
+     - sign-off
+     - +0.5
+     - 0
+     - +9.6 (fast)
+     - 0
+     - 0
+     - 25,579
+     - :doc:`010_static_drop_closure`
+   * - 10
+     - 67d6903, 79473de
+     - rcf_top
+     - sign-off
+     - {TOP_SETUP}
+     - 0
+     - {TOP_HOLD}
+     - 0
+     - 0
+     - 138,150
+     - :doc:`010_static_drop_closure`
 
 The commit is the one whose files the run used.
 
@@ -188,13 +210,20 @@ The commit is the one whose files the run used.
 .. [#earlier] Of an earlier history, which was not kept. The same files
    landed as commits df4b84b to 3c7c199, and run 9 repeats the runs on them.
 
-Run 9 is the one that the README and the specification quote; the sizes at
+Run 10 is the one that the README and the specification quote. Its top row
+joins the whole run of 67d6903 with the checks of the top that commit
+79473de changed, run on that commit's layout. Before run 10, run 9 was the
+one quoted; the sizes at
 the floorplan still come from run 6. The chain
 change of record 004 decided a sign-off constraint check and did not move
 timing. Sign-off command runs are recorded in :doc:`006_bench_and_mutants`.
 
 The pictures ``rcf_fit_place.png``, ``rcf_top_place.png``,
 ``rcf_fit_routed.png`` and ``rcf_top_routed.png`` are the output of
-``make pictures`` for run 9, scaled to 800 pixels. The files
-``008_signoff_*.txt`` and ``009_signoff_*.txt`` hold the verdict lines of the
-whole sign-off runs, and ``signoff.csv`` the figures that run 9 recorded.
+``make run-pictures`` for run 10, 800 pixels wide, and so are the drop maps
+``rcf_fit_ir_*.png`` (the partition's sign-off run), ``rcf_top_ir_*.png``
+(the top's) and ``die_flat_ir_*.png`` (the flat analysis), each scaled from
+no drop to its level's limit, with magenta over it. The files
+``008_signoff_*.txt``, ``009_signoff_*.txt`` and ``010_signoff_*.txt`` hold
+the verdict lines of the whole sign-off runs, and ``signoff.csv`` the figures
+that run 10 recorded.
