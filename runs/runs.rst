@@ -192,12 +192,12 @@ overflow and the detailed router's DRC count. Area is the die.
      - 25,579
      - :doc:`010_static_drop_closure`
    * - 10
-     - 67d6903, 79473de
+     - 67d6903, 79fe749
      - rcf_top
      - sign-off
-     - {TOP_SETUP}
+     - +14.8
      - 0
-     - {TOP_HOLD}
+     - +10.5 (fast)
      - 0
      - 0
      - 138,150
@@ -211,8 +211,8 @@ The commit is the one whose files the run used.
    landed as commits df4b84b to 3c7c199, and run 9 repeats the runs on them.
 
 Run 10 is the one that the README and the specification quote. Its top row
-joins the whole run of 67d6903 with the checks of the top that commit
-79473de changed, run on that commit's layout. Before run 10, run 9 was the
+joins the whole run of 67d6903 with the checks of the top that the port
+buffer fixes changed, run on commit 79fe749's layout. Before run 10, run 9 was the
 one quoted; the sizes at
 the floorplan still come from run 6. The chain
 change of record 004 decided a sign-off constraint check and did not move
