@@ -167,7 +167,10 @@ foreach lower [lrange $chain 0 end-1] upper [lrange $chain 1 end] {
     if {$lower eq $eco_rail_layer} {
       set parts [rail_stack $net_name $lower $upper [grid_width [dict get $old_straps $net_name $upper]]]
     } else {
-      set parts [list [list via [grid_via $net_name $lower $upper]]]
+      # The via must fit the core straps, not the wider shapes of a block's pins
+      set lower_width [grid_width [expr {[llength $lower_old] ? $lower_old : $lower_new}]]
+      set upper_width [grid_width [expr {[llength $upper_old] ? $upper_old : $upper_new}]]
+      set parts [list [list via [grid_via $net_name $lower $upper $lower_width $upper_width]]]
     }
     foreach point [lsort -unique $points] {
       lassign $point x y

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import fnmatch
 import sys
 import tomllib
 from pathlib import Path
@@ -18,11 +19,16 @@ def fail(message):
     sys.exit(1)
 
 
-def read_drops(path, rail, volts):
-    """Return [(drop in %, x, y, instance)] of the logic cells, worst first."""
+def read_drops(path, rail, volts, skip=()):
+    """Return [(drop in %, x, y, instance)] of the logic cells, worst first.
+
+    Instances that match a pattern of skip (blocks and macros, whose load
+    nodes no strap of this level can reach) are left out.
+    """
     if not path.exists():
         fail(f"no voltage file {path}")
     points = []
+    skipped = 0
     with path.open() as stream:
         for row in csv.DictReader(stream):
             try:
@@ -33,10 +39,15 @@ def read_drops(path, rail, volts):
                 fail(f"{path}: cannot read the row {row}")
             if name.startswith(PHYSICAL):
                 continue
+            if any(fnmatch.fnmatchcase(name, pattern) for pattern in skip):
+                skipped += 1
+                continue
             drop = volts - value if rail == "VDD" else value
             points.append((100.0 * drop / volts, x, y, name))
     if not points:
         fail(f"{path} holds no logic cell")
+    if skip and not skipped:
+        fail(f"{path}: no instance matches {' '.join(skip)}")
     points.sort(reverse=True)
     return points
 
@@ -69,6 +80,8 @@ def main():
     parser.add_argument("--hot", type=float, default=0.8,
                         help="share of the limit above which every window is taken")
     parser.add_argument("--count", type=int, default=4, help="windows per rail below the hot share")
+    parser.add_argument("--skip", action="append", default=[], metavar="PATTERN",
+                        help="leave out instances that match (blocks, macros); may repeat")
     args = parser.parse_args()
 
     try:
@@ -77,12 +90,12 @@ def main():
     except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         fail(f"no [limits] ir_drop_pct in {args.limits} ({error})")
 
-    lines = [f"# Hot windows from {args.maps}",
+    lines = [f"# Hot windows from {args.maps}" + (f", without {' '.join(args.skip)}" if args.skip else ""),
              f"set ir_limit_pct {limit}",
              "set hot_windows {"]
     worst_lines = []
     for rail in RAILS:
-        points = read_drops(args.maps / f"{rail}.voltage.csv", rail, args.volts)
+        points = read_drops(args.maps / f"{rail}.voltage.csv", rail, args.volts, args.skip)
         worst, windows = pick_windows(points, args.window, args.share, args.hot * limit, args.count)
         _, x, y, name = points[0]
         worst_lines.append(f"  {rail} {{{worst:.4f} {{{name}}} {x:.3f} {y:.3f}}}")

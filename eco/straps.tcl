@@ -256,9 +256,13 @@ proc add_patch {net_name layer_name box type} {
 }
 
 # The via that the grid uses most between two layers
-proc grid_via {net_name lower upper} {
+# With strap widths given, only vias whose metal on each layer is no wider
+# than that layer's strap count: a grid may hold larger vias between wider
+# shapes (a partition's pins), whose metal would stick out of a new strap.
+proc grid_via {net_name lower upper {lower_width {}} {upper_width {}}} {
   set counts [dict create]
   set vias [dict create]
+  set too_wide 0
   foreach swire [[[ord::get_db_block] findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {![$box isVia]} {
@@ -268,10 +272,15 @@ proc grid_via {net_name lower upper} {
       if {$via eq "NULL"} {
         set via [$box getTechVia]
       }
-      if {[[$via getBottomLayer] getName] eq $lower && [[$via getTopLayer] getName] eq $upper} {
-        dict incr counts [$via getName]
-        dict set vias [$via getName] $via
+      if {[[$via getBottomLayer] getName] ne $lower || [[$via getTopLayer] getName] ne $upper} {
+        continue
       }
+      if {![via_fits $via [list $lower $lower_width $upper $upper_width]]} {
+        incr too_wide
+        continue
+      }
+      dict incr counts [$via getName]
+      dict set vias [$via getName] $via
     }
   }
   set best ""
@@ -281,9 +290,28 @@ proc grid_via {net_name lower upper} {
     }
   }
   if {$best eq ""} {
-    error "straps: $net_name has no via from $lower to $upper"
+    error "straps: $net_name has no via from $lower to $upper that fits straps $lower_width and $upper_width units wide ($too_wide wider)"
   }
   return [dict get $vias $best]
+}
+
+# Whether a via's metal on each named layer is no wider than the width given
+# (database units)
+proc via_fits {via widths} {
+  foreach box [$via getBoxes] {
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || ![dict exists $widths [$layer getName]]} {
+      continue
+    }
+    set width [dict get $widths [$layer getName]]
+    if {$width eq ""} {
+      continue
+    }
+    if {min([$box getDX], [$box getDY]) > $width} {
+      return 0
+    }
+  }
+  return 1
 }
 
 # Shapes of one rail-to-strap via stack of the grid
