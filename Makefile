@@ -412,13 +412,24 @@ checks-begin:
 	@rm -rf $(BUILD)/checks
 	@mkdir -p $(BUILD)/checks
 
-# Whole sign-off outside CI: every level to GDS with its ECO, the sign-off
-# command on the partition and then the top, and the project's own checks.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Whole sign-off outside CI: every level to GDS, the sign-off command on the
+# partition and then the top, and the project's own checks; then the static
+# drop ECO of both levels from the drop maps of those runs, the command on
+# the ECO's partition and top, and the own checks again on the ECO's layouts.
+# The ECO's layouts are the final ones.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv. SIGNOFF_FINAL_ARGS goes to
+# the ECO levels alone, for example --release.
 SIGNOFF_ARGS ?=
+SIGNOFF_FINAL_ARGS ?= $(SIGNOFF_ARGS)
+FINAL_LEVELS := rcf_fit_eco rcf_top_eco
 
-.PHONY: signoff
+.PHONY: signoff signoff-frozen signoff-final
 signoff: checks-begin
+	-@$(MAKE) --no-print-directory signoff-frozen
+	-@$(MAKE) --no-print-directory signoff-final
+	@$(ROOT)/scripts/run_check.sh --summary $(BUILD)/checks
+
+signoff-frozen:
 	-@$(MAKE) --no-print-directory flow
 	-@$(MAKE) --no-print-directory signoff-run-rcf_fit
 	-@$(MAKE) --no-print-directory signoff-run-rcf_top
@@ -426,7 +437,14 @@ signoff: checks-begin
 	-@$(MAKE) --no-print-directory own-checks
 	-@$(MAKE) --no-print-directory scan-flush
 	-@$(MAKE) --no-print-directory flat-ir
-	@$(ROOT)/scripts/run_check.sh --summary $(BUILD)/checks
+
+signoff-final:
+	-@$(MAKE) --no-print-directory ir-eco-own-checks
+	-@$(MAKE) --no-print-directory signoff-run-rcf_fit_eco SIGNOFF_ARGS="$(SIGNOFF_FINAL_ARGS)"
+	-@$(MAKE) --no-print-directory signoff-run-rcf_top_eco SIGNOFF_ARGS="$(SIGNOFF_FINAL_ARGS)"
+	-@$(MAKE) --no-print-directory ir-eco-equivalence
+	-@$(MAKE) --no-print-directory ir-eco-scan-flush
+	-@$(MAKE) --no-print-directory flat-ir-eco
 
 # Only SIGNOFF PASS passes here. An open item exits 0 from the command.
 signoff-run-%:
@@ -467,7 +485,7 @@ own-checks: route
 	@$(RUN_CHECK) flat-timing python3 $(ROOT)/scripts/flat_check.py $(TOP)/reports
 	@$(RUN_CHECK) coef-latency python3 $(ROOT)/scripts/coef_latency.py $(TOP)/eco.v $(FIT)/eco.v
 	@$(RUN_CHECK) scan-ports python3 $(ROOT)/scripts/scan_ports.py $(TOP)/eco.v --block $(FIT)/eco.v
-	@$(RUN_CHECK) bumps python3 $(ROOT)/scripts/flat_ir.py bumps $(ROOT)/signoff/rcf_top.toml $(TOP)/power_sources.toml
+	@$(RUN_CHECK) bumps python3 $(ROOT)/scripts/flat_ir.py bumps $(ROOT)/signoff/rcf_top.common.toml $(TOP)/power_sources.toml
 	@$(RUN_CHECK) vt-share python3 $(ROOT)/scripts/vt_share.py $(FIT)/eco.def $(TOP)/eco.def
 	@$(RUN_CHECK) xcheck-reset env XCHECK_DIR=$(BUILD)/xcheck $(ROOT)/scripts/xcheck_reset.sh
 
@@ -537,7 +555,7 @@ FLAT_IR_BLOCK_LEF   ?= $(FIT)/routed_views/rcf_fit.lef
 FLAT_IR_TOP_POWER   ?= $(SIGNOFF_OUT)/rcf_top/ir/VDD.tcl
 FLAT_IR_BLOCK_POWER ?= $(SIGNOFF_OUT)/rcf_fit/ir/VDD.tcl
 FLAT_IR_BLOCK_IR    ?= $(SIGNOFF_OUT)/rcf_fit/ir
-FLAT_IR_CONFIG      ?= $(ROOT)/signoff/rcf_top.toml
+FLAT_IR_CONFIG      ?= $(ROOT)/signoff/rcf_top.common.toml
 FLAT_IR_ENV  = TOP_DEF=$(FLAT_IR_TOP_DEF) BLOCK_DEF=$(FLAT_IR_BLOCK_DEF) BLOCK_LEF=$(FLAT_IR_BLOCK_LEF) \
                ECO_FAST_LEF=$(ECO_FAST_LEF) TOP_POWER=$(FLAT_IR_TOP_POWER) \
                BLOCK_POWER=$(FLAT_IR_BLOCK_POWER) SOURCES=$(FLAT_IR_DIR)/sources.tcl \

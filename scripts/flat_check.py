@@ -36,13 +36,14 @@ def read_report(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("reports", type=Path, help="folder with flat_MODE_CORNER.rpt")
+    parser.add_argument("reports", type=Path, help="folder with PREFIX_MODE_CORNER.rpt")
+    parser.add_argument("--prefix", default="flat", help="the reports' prefix (flat, ir_eco_flat)")
     args = parser.parse_args()
 
     failures = 0
     for mode in MODES:
         for corner in CORNERS:
-            path = args.reports / f"flat_{mode}_{corner}.rpt"
+            path = args.reports / f"{args.prefix}_{mode}_{corner}.rpt"
             if not path.exists():
                 print(f"FAIL {mode} {corner}: no report {path}")
                 failures += 1

@@ -88,45 +88,69 @@ def read_voltages(path):
     return voltages
 
 
+def figures(args, flat_dir, block_dir, rail):
+    """Return the die's worst drop and the top's share of one rail, each
+    with its instance, and the count of partition instances without a
+    figure of their own run."""
+    flat = read_voltages(flat_dir / f"{rail}.voltage.csv")
+    own = read_voltages(block_dir / f"{rail}.voltage.csv")
+
+    # Drop of each instance, in percent of the supply
+    def drop(volts):
+        return 100.0 * ((args.volts - volts) if rail == "VDD" else volts) / args.volts
+
+    worst_name = max(flat, key=lambda name: drop(flat[name]))
+    worst = drop(flat[worst_name])
+
+    # The top's share is the flat drop less the partition's own drop
+    top_share = 0.0
+    top_name = None
+    missing = 0
+    for name, volts in flat.items():
+        share = drop(volts)
+        prefix, _, inner = name.partition("/")
+        if inner and prefix in args.partitions:
+            if inner not in own:
+                missing += 1
+                continue
+            share -= drop(own[inner])
+        if share > top_share:
+            top_share, top_name = share, name
+    return {"die": (worst, worst_name), "top share": (top_share, top_name),
+            "missing": missing, "instances": (len(flat), len(own))}
+
+
 def check(args):
     failures = 0
     for rail in RAILS:
-        flat = read_voltages(args.flat / f"{rail}.voltage.csv")
-        own = read_voltages(args.block / f"{rail}.voltage.csv")
-
-        # Drop of each instance, in percent of the supply
-        def drop(volts):
-            return 100.0 * ((args.volts - volts) if rail == "VDD" else volts) / args.volts
-
-        worst_name = max(flat, key=lambda name: drop(flat[name]))
-        worst = drop(flat[worst_name])
-
-        # The top's share is the flat drop less the partition's own drop
-        top_share = 0.0
-        top_name = None
-        missing = 0
-        for name, volts in flat.items():
-            share = drop(volts)
-            prefix, _, inner = name.partition("/")
-            if inner and prefix in args.partitions:
-                if inner not in own:
-                    missing += 1
-                    continue
-                share -= drop(own[inner])
-            if share > top_share:
-                top_share, top_name = share, name
-        if missing:
-            print(f"flat_ir: FAIL {rail}: {missing} partition instances have no figure of their own run")
+        after = figures(args, args.flat, args.block, rail)
+        if after["missing"]:
+            print(f"flat_ir: FAIL {rail}: {after['missing']} partition instances have no figure of their own run")
             failures += 1
+        before = None
+        if args.before:
+            before = figures(args, args.before[0], args.before[1], rail)
+            if before["missing"]:
+                print(f"flat_ir: FAIL {rail}: {before['missing']} partition instances of the earlier "
+                      "layout have no figure of their own run")
+                failures += 1
 
-        for label, value, limit, where in (("die", worst, args.die_limit, worst_name),
-                                           ("top share", top_share, args.top_limit, top_name)):
+        for label, limit in (("die", args.die_limit), ("top share", args.top_limit)):
+            value, where = after[label]
             verdict = "PASS" if value <= limit else "FAIL"
             failures += verdict == "FAIL"
             millivolts = value * args.volts * 10.0
             print(f"flat_ir: {verdict} {rail} {label} drop {value:.2f}% ({millivolts:.1f} mV, "
                   f"at most {limit}%) at {where}")
-        print(f"flat_ir: {rail} read {len(flat)} flat and {len(own)} partition instances")
+            if before is not None:
+                # The later layout must come out below the earlier one
+                old, old_where = before[label]
+                verdict = "PASS" if value < old else "FAIL"
+                failures += verdict == "FAIL"
+                print(f"flat_ir: {verdict} {rail} {label} drop {value:.3f}% against {old:.3f}% before "
+                      f"(at {old_where}), {value - old:+.3f} points")
+        flat_count, own_count = after["instances"]
+        print(f"flat_ir: {rail} read {flat_count} flat and {own_count} partition instances")
     print(f"flat_ir: {'PASS' if failures == 0 else 'FAIL'}, {failures} failures")
     return 1 if failures else 0
 
@@ -144,6 +168,9 @@ def main():
     judge.add_argument("--volts", type=float, default=0.7)
     judge.add_argument("--die-limit", type=float, default=2.4, help="drop of the die, percent")
     judge.add_argument("--top-limit", type=float, default=1.6, help="the top's share, percent")
+    judge.add_argument("--before", type=Path, nargs=2, metavar=("FLAT", "BLOCK"),
+                       help="the earlier layout's flat and partition voltage folders; each figure "
+                            "must then come out below its earlier value")
     copy = commands.add_parser("bumps", help="compare or copy the floorplan's bump points")
     copy.add_argument("config", type=Path, help="sign-off configuration with [power] sources")
     copy.add_argument("floorplan", type=Path, help="bump points that the top floorplan wrote")

@@ -5,6 +5,9 @@ source [file join $::env(FLOW_ROOT) common kit.tcl]
 set corner [flow_setting FLAT_CORNER]
 set mode [flow_setting FLAT_MODE]
 set block_dir [flow_setting BLOCK_LEVEL_DIR]
+# Stage of both levels' netlists and wires, and the reports' prefix
+set stage [flow_setting FLAT_STAGE eco]
+set prefix [flow_setting FLAT_PREFIX flat]
 set partitions {u_fit0 u_fit1 u_fit2 u_fit3}
 
 # Read both routed netlists at one corner
@@ -29,14 +32,14 @@ if {$eco_lefs ne "none"} {
 foreach lef [concat [flow_setting CELL_LEFS] [flow_setting SRAM_LEFS]] {
   read_lef $lef
 }
-read_verilog [file join $block_dir eco.v]
-read_verilog [file join $level_dir eco.v]
+read_verilog [file join $block_dir $stage.v]
+read_verilog [file join $level_dir $stage.v]
 link_design -hier $level
 
 # Read the extracted wires of each level
-read_spef [file join $level_dir eco.spef]
+read_spef [file join $level_dir $stage.spef]
 foreach partition $partitions {
-  read_spef -path $partition [file join $block_dir eco.spef]
+  read_spef -path $partition [file join $block_dir $stage.spef]
 }
 
 # Time the mode with the trees
@@ -70,9 +73,9 @@ proc register_arrivals {clock} {
 }
 
 # Report insertion, spread and slack
-set path [file join $report_dir flat_${mode}_$corner.rpt]
+set path [file join $report_dir ${prefix}_${mode}_$corner.rpt]
 set file [open $path w]
-puts $file "# flat timing of $level with [llength $partitions] partitions, mode $mode, corner $corner"
+puts $file "# flat timing of $level with [llength $partitions] partitions, $stage layouts, mode $mode, corner $corner"
 foreach clock {clk hclk} {
   lassign [register_arrivals $clock] early late mean count
   puts $file [format "%-24s %.1f to %.1f ps, mean %.1f ps, %d registers" "$clock arrival" $early $late $mean $count]
@@ -86,7 +89,7 @@ close $file
 puts [exec cat $path]
 
 # Report the worst paths
-set paths [file join $report_dir flat_${mode}_${corner}_paths.rpt]
+set paths [file join $report_dir ${prefix}_${mode}_${corner}_paths.rpt]
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -sort_by_slack > $paths
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -sort_by_slack >> $paths
 puts "flow: $paths"
