@@ -676,6 +676,42 @@ freeze they were 175.41 x 146.54 um and 456.08 x 304.02 um. The partition
 shrank with the lane sum change, and the top with the die height that keeps
 the mirrored partitions' pins on track.
 
+Database freeze and static drop ECO
+-----------------------------------
+
+The database is frozen at commit 79fe749: ``make`` at that commit, or at any
+later commit, rebuilds the routed layouts ``build/rcf_fit/eco.odb`` and
+``build/rcf_top/eco.odb`` (after the threshold-voltage swap), which the whole
+sign-off runs of ``signoff/rcf_fit.toml`` and ``signoff/rcf_top.toml`` judge.
+Later commits leave the RTL, the constraints and the flow's scripts up to
+those layouts as they are. The RTL is frozen at the same commit.
+
+The static-drop hot spots are then cleared as an ECO on those layouts
+(``eco/``, ``eco/README.rst``). It takes the hot windows from the frozen
+layouts' sign-off drop maps, adds power straps and their vias there, moves
+leaf clock buffers that stand together in a window, routes the nets that the
+new shapes cut again and closes timing again, at both levels; the top reads
+the partition's views written from its ECO layout. The ECO's layouts,
+``build/rcf_fit/ir_eco.odb`` and ``build/rcf_top/ir_eco.odb``, are the final
+ones, and the hand-off views are written from them. Each level's ECO has its
+own sign-off configuration, ``signoff/rcf_fit_eco.toml`` and
+``signoff/rcf_top_eco.toml``, with the same locked limits, a ``[frozen]``
+table that names the frozen layout and what the ECO keeps (logic, ports,
+pins and their order, outline, placement and clock tree; at the top M9 and
+the bumps as well), and the ECO's targets as goals: the worse rail's static
+drop below the frozen layout's figure, and no cell removed. Any RTL or bench
+change that an ECO needs is a patch in ``eco/`` applied to a copy.
+
+At the top, the sign-off command loads each partition at one node on each of
+its M6 pin straps, and the top's worst point on each rail lies on such a
+node. Its drop lies in M8 and M9 between the bumps and the node and in the
+V6 array under it (runs/010_static_drop_closure.rst), which no strap over
+the top's own cells changes, while M9 and the bumps are frozen and M8 is
+already at its widest straps at the bump pitch. The top's ECO therefore works on
+the hot windows of its own cells, and its gain is measured by the flat
+analysis of the die (``make flat-ir-eco``): each rail's drop of the die and
+the top's share must come out below the frozen layouts' flat figures.
+
 Control details
 ---------------
 

@@ -10,14 +10,10 @@ RTL and the flow's scripts stay as they are, so make still rebuilds the
 frozen layouts from them, and the ECO has its own sign-off configurations
 (``signoff/rcf_fit_eco.toml``, ``signoff/rcf_top_eco.toml``).
 
-Status: the stage has run only on a scratch build of an earlier layout of
-the same floorplan (partition M6 pins 0.288 um wide), where it took the
-partition's worst drop from 0.584% to 0.342% (VDD) and 0.414% to 0.323%
-(VSS) with sign-off's frozen, placement, routing, grid, ir and slack checks
-passing at both levels. It has not run on the frozen database. The two
-sign-off configurations are not in the repository yet, because their goals
-and their lists of moved cells come from the frozen database's own sign-off
-figures and from the ECO's run on it.
+The stage runs on the frozen layouts of commit 79fe749 (the database
+freeze, doc/specification.rst), with the hot windows of the whole sign-off
+runs of those layouts. Its results, before and after, are in
+``runs/011_ir_eco.rst``.
 
 Running it
 ----------
@@ -58,7 +54,12 @@ Hot regions
 -----------
 
 ``ir_regions.py`` reads the drop of every logic cell (fill, tap and endcap
-cells draw no current of their own and are skipped). For each rail it
+cells draw no current of their own and are skipped). At the top it also
+skips the partitions and the SRAMs (``--skip``, ``IR_ECO_TOP_REGION_ARGS``):
+the sign-off command loads each partition at one node on each of its M6 pin
+straps, and those nodes are the top's worst points, but no strap of the top
+reaches inside a partition or a macro, so the top's windows lie over its own
+cells. For each rail it
 takes 20 um windows centred on the worst cell not yet covered, down to 80%
 of that rail's worst drop and at most four a rail, and every further window
 whose drop is above 80% of the level's limit. The limit is read from the
@@ -87,7 +88,9 @@ level are in ``rcf_fit.tcl`` and ``rcf_top.tcl``.
    under 2 um are dropped.
 4. A via goes wherever a new strap crosses an old or new strap of its own
    net on the next layer, taken from the grid's most common via for that
-   pair of layers. New M5 straps get the grid's own stack down to each M2
+   pair of layers among those whose metal fits both layers' core straps (at
+   the top, the V6 arrays on the partitions' wider pins would stick out of
+   a new M6 strap and break its spacing). New M5 straps get the grid's own stack down to each M2
    rail of their net (V2, V3 and V4 with the grid's M3 patch). A via near a
    critical net is left out, and a new strap that no via ties to the old
    grid is dropped.
@@ -127,26 +130,28 @@ report                         contents
 Sign-off
 --------
 
-Each ECO configuration includes its level's locked limits and carries the
-level's settings unchanged. At the top, the partition is the partition's
-ECO views and GDS. It names the ECO's DEF and GDS, and its ``[frozen]``
-table starts from the frozen layout's DEF. The logic, ports, pins, pin
-order, outline, placement and clock tree must stay as they were, and the
-top's M9 as well. The moved buffers are listed under ``except``, and so
-must be any cell that a repair round resized and detailed placement moved.
-Take their names from ``ir_eco_changes.rpt`` and from the failure that the
-check prints whenever the drop map or the stage changes. The goals require the worse rail's drop
-to come out below the frozen layout's figure. Run only the checks that the
-ECO touches, each run in a folder of its own::
+Each ECO configuration includes its level's locked limits and the settings
+that it shares with the frozen configuration (``signoff/LEVEL.common.toml``).
+It names the ECO's DEF and GDS, and its ``[frozen]`` table starts from the
+frozen layout's DEF. The logic, ports, pins, pin order, outline, placement
+and clock tree must stay as they were, and the top's M9 as well. Moved
+buffers are listed under ``except``, and so must be any cell that a repair
+round resized and detailed placement moved; take their names from
+``ir_eco_changes.rpt``. The goals require the worse rail's drop to come out
+below the frozen layout's figure. At the top, the partition is the
+partition's ECO views and GDS, and its ``report`` is the partition's ECO run.
 
-    signoff run signoff/rcf_fit_eco.toml --only frozen,placement,routing,grid,ir,slack -j 4 \
-      --out build/signoff/rcf_fit_eco
+``make signoff`` runs the ECO after the frozen levels' whole runs and the
+ECO levels' whole runs after it (``signoff-final``), then the project's own
+checks on the ECO's layouts (``ir-eco-own-checks``, ``ir-eco-equivalence``,
+``ir-eco-scan-flush``) and the flat drop of the die after the ECO
+(``flat-ir-eco``), which must come out below the frozen flat figures on both
+rails, for the die and for the top's share.
 
-The top's drop check loads each partition with the power of an earlier
-partition run whose inputs hold the partition's GDS. A run with ``--only``
-as above does not read the GDS, so the partitions then draw no current in
-the top's analysis. Compare the top's figures only with a frozen run made
-the same way.
+The top's drop check loads each partition with the power of that
+partition's run. A run with ``--only`` that leaves out the partition's own
+whole run loads the partitions at no power, so compare the top's figures
+only between whole runs.
 
 RTL and bench changes
 ---------------------
