@@ -70,7 +70,9 @@ def pick_windows(points, side, share, hot_pct, count):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("maps", type=Path, help="folder with VDD.voltage.csv and VSS.voltage.csv")
+    parser.add_argument("maps", type=Path, nargs="+",
+                        help="folders with VDD.voltage.csv and VSS.voltage.csv; each map gives its "
+                             "own windows, and a window whose centre lies in an earlier one is left out")
     parser.add_argument("--limits", type=Path, required=True, help="the level's locked limits file")
     parser.add_argument("--out", type=Path, required=True, help="Tcl file to write")
     parser.add_argument("--volts", type=float, default=0.7)
@@ -90,20 +92,30 @@ def main():
     except (OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         fail(f"no [limits] ir_drop_pct in {args.limits} ({error})")
 
-    lines = [f"# Hot windows from {args.maps}" + (f", without {' '.join(args.skip)}" if args.skip else ""),
+    maps = " ".join(str(path) for path in args.maps)
+    lines = [f"# Hot windows from {maps}" + (f", without {' '.join(args.skip)}" if args.skip else ""),
              f"set ir_limit_pct {limit}",
              "set hot_windows {"]
     worst_lines = []
     for rail in RAILS:
-        points = read_drops(args.maps / f"{rail}.voltage.csv", rail, args.volts, args.skip)
-        worst, windows = pick_windows(points, args.window, args.share, args.hot * limit, args.count)
-        _, x, y, name = points[0]
-        worst_lines.append(f"  {rail} {{{worst:.4f} {{{name}}} {x:.3f} {y:.3f}}}")
-        print(f"ir_regions: {rail} worst {worst:.3f}% of {limit}% at {name} ({x:.2f}, {y:.2f}), "
-              f"{len(windows)} windows", flush=True)
-        for drop, x0, y0, x1, y1, cell in windows:
-            lines.append(f"  {{{rail} {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} {drop:.4f} {{{cell}}}}}")
-            print(f"ir_regions:   {x0:7.2f} {y0:7.2f} to {x1:7.2f} {y1:7.2f}  {drop:.3f}%  {cell}", flush=True)
+        taken = []
+        for number, folder in enumerate(args.maps):
+            points = read_drops(folder / f"{rail}.voltage.csv", rail, args.volts, args.skip)
+            worst, windows = pick_windows(points, args.window, args.share, args.hot * limit, args.count)
+            _, x, y, name = points[0]
+            if number == 0:
+                worst_lines.append(f"  {rail} {{{worst:.4f} {{{name}}} {x:.3f} {y:.3f}}}")
+            print(f"ir_regions: {rail} worst {worst:.3f}% of {limit}% at {name} ({x:.2f}, {y:.2f}) "
+                  f"in {folder}, {len(windows)} windows", flush=True)
+            for drop, x0, y0, x1, y1, cell in windows:
+                centre_x, centre_y = (x0 + x1) / 2.0, (y0 + y1) / 2.0
+                if any(a0 <= centre_x <= a1 and b0 <= centre_y <= b1 for a0, b0, a1, b1 in taken):
+                    print(f"ir_regions:   {x0:7.2f} {y0:7.2f} to {x1:7.2f} {y1:7.2f}  {drop:.3f}%  {cell}, "
+                          "inside an earlier window", flush=True)
+                    continue
+                taken.append((x0, y0, x1, y1))
+                lines.append(f"  {{{rail} {x0:.3f} {y0:.3f} {x1:.3f} {y1:.3f} {drop:.4f} {{{cell}}}}}")
+                print(f"ir_regions:   {x0:7.2f} {y0:7.2f} to {x1:7.2f} {y1:7.2f}  {drop:.3f}%  {cell}", flush=True)
     lines.append("}")
     lines.append("set ir_worst {")
     lines.extend(worst_lines)

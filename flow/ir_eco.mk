@@ -2,12 +2,16 @@
 
 IR_ECO_DIR     := $(ROOT)/eco
 IR_ECO_FIT_MAP ?= $(SIGNOFF_OUT)/rcf_fit/ir
-IR_ECO_TOP_MAP ?= $(SIGNOFF_OUT)/rcf_top/ir
+# The top takes windows from its sign-off drop map and from the flat drop map
+# of the die, which gives the top's cells the drop that the partitions'
+# spread current causes (make flat-ir).
+IR_ECO_TOP_MAP ?= $(SIGNOFF_OUT)/rcf_top/ir $(FLAT_IR_DIR)
 IR_ECO_REGION_ARGS ?=
-# The top's drop map holds each partition as load nodes on its M6 pins and
-# the SRAMs as single instances. No strap of the top reaches inside them, so
-# the top's windows are taken over its own cells alone.
-IR_ECO_TOP_REGION_ARGS ?= --skip 'u_fit?' --skip '*u_macro'
+# The top's sign-off map holds each partition as load nodes on its M6 pins,
+# the flat map the partitions' own cells, and both the SRAMs as single
+# instances. No strap of the top reaches inside them, so the top's windows
+# are taken over its own cells alone.
+IR_ECO_TOP_REGION_ARGS ?= --skip 'u_fit?' --skip 'u_fit?/*' --skip '*u_macro'
 IR_ECO_PATCHES ?= $(sort $(wildcard $(IR_ECO_DIR)/*.patch))
 
 IR_ECO_FIT_VIEWS := $(FIT)/ir_eco_views/rcf_fit.lef \
@@ -38,7 +42,7 @@ $(FIT)/ir_eco_regions.inputs: FORCE
 
 $(TOP)/ir_eco_regions.inputs: FORCE
 	@$(call ir_eco_stamp,$@) -s "IR_ECO_REGION_ARGS=$(IR_ECO_REGION_ARGS) $(IR_ECO_TOP_REGION_ARGS)" \
-	  $(IR_ECO_TOP_MAP)/VDD.voltage.csv $(IR_ECO_TOP_MAP)/VSS.voltage.csv \
+	  $(foreach map,$(IR_ECO_TOP_MAP),$(map)/VDD.voltage.csv $(map)/VSS.voltage.csv) \
 	  $(ROOT)/signoff/rcf_top.limits.toml $(IR_ECO_DIR)/ir_regions.py
 
 $(FIT)/ir_eco_regions.tcl: $(FIT)/ir_eco_regions.inputs
