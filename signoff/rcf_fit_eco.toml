@@ -15,8 +15,9 @@ def = "$build/rcf_fit/ir_eco.def"
 gds = "$build/rcf_fit/rcf_fit_ir_eco.gds"
 
 # What the ECO keeps
-# Logic, ports, pins, outline, placement and clock tree stay as they are;
-# moved clock buffers are listed under except.
+# Logic, ports, pins, outline, placement and clock tree stay as they are.
+# The partition's ECO moved, added and resized no cell
+# (build/rcf_fit/reports/ir_eco_changes.rpt), so except is empty.
 [frozen]
 start = "$build/rcf_fit/eco.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]

@@ -25,19 +25,27 @@ lib = { slow = "$build/rcf_fit/ir_eco_views/rcf_fit_slow.lib", typical = "$build
 
 # What the ECO keeps
 # Logic, ports, pins, outline, placement and clock tree stay as they are, and
-# so do M9 and the bumps on it; moved clock buffers are listed under except.
+# so do M9 and the bumps on it. Under except: the two leaf clock buffers
+# moved apart in the spine's window. The repair round after the reroute also
+# added four hold buffers (hold22499 to hold22502) and swapped rebuffer86 to
+# low Vt; the check counts them under no kept item (they leave the logic as
+# it was and move no placed cell), so they are not listed here
+# (build/rcf_top/reports/ir_eco_changes.rpt and logs/ir_eco.log).
 [frozen]
 start = "$build/rcf_top/eco.def"
 keep = ["logic", "ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["M9"]
-except = []
+except = ["clkbuf_leaf_140__07155_", "clkbuf_leaf_186_clk"]
 reason = "the specification's hand-off clears the static-drop hot spots as an ECO on the frozen database, whose RTL and flow stay as they are (doc/specification.rst, Static drop ECO)"
 
 # Targets of the ECO
 # Both rails' static drop below the frozen layout's: its whole sign-off run
-# gave 1.470% (10.29 mV) on VDD at u_fit2 and 1.462% (10.23 mV) on VSS at
+# gave 1.469% (10.28 mV) on VDD at u_fit2 and 1.461% (10.22 mV) on VSS at
 # u_fit1, each on a partition load node. The command gives the worse rail's
-# figure alone, so a worse rail below 1.462% puts both below their own.
+# figure alone, so a worse rail at 1.46% or less puts both below their own.
+# The ECO's straps over the top's own cells do not reach those nodes
+# (doc/specification.rst, Database freeze and static drop ECO), so this goal
+# is listed in signoff/pending, and the flat drop of the die stands in.
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.46
