@@ -518,11 +518,32 @@ scan-flush-%: $(BUILD)/%/eco.odb $(FIT)/eco.odb
 	@$(RUN_CHECK) scan-flush-$* python3 $(ROOT)/scripts/scan_flush.py $(BUILD)/$*/eco.v \
 	  $(SCAN_FLUSH_$*) --build $(BUILD)/scan/$*
 
-# Pictures for the run records, from the final layouts and drop files
+# Pictures for the run records, from the layouts and drop files
 # The layouts are drawn 800 pixels wide, and each drop map spans the
 # level's limit: 0.8% in the partition, 1.6% at the top, 2.4% for the die.
+# The frozen layouts' maps come from their whole sign-off runs and the flat
+# analysis, the ECO's from the ECO levels' runs and flat-ir-eco; point the
+# folders elsewhere to draw another run's maps.
 RUN_PICTURES := $(ROOT)/runs
-.PHONY: run-pictures
+RUN_PICTURE_FIT_IR     ?= $(SIGNOFF_OUT)/rcf_fit/ir
+RUN_PICTURE_TOP_IR     ?= $(SIGNOFF_OUT)/rcf_top/ir
+RUN_PICTURE_FLAT_IR    ?= $(FLAT_IR_DIR)
+RUN_PICTURE_FIT_ECO_IR ?= $(SIGNOFF_OUT)/rcf_fit_eco/ir
+RUN_PICTURE_TOP_ECO_IR ?= $(SIGNOFF_OUT)/rcf_top_eco/ir
+RUN_PICTURE_FLAT_ECO_IR ?= $(IR_ECO_FLAT_IR_DIR)
+
+# ir_maps FIT TOP FLAT SUFFIX: the drop maps of one layout of both levels
+ir_maps = for rail in VDD VSS; do \
+	  lower=$$(echo $$rail | tr A-Z a-z); \
+	  python3 $(ROOT)/scripts/ir_map.py $(1)/$$rail.voltage.csv $$rail \
+	    $(RUN_PICTURES)/rcf_fit_ir$(4)_$$lower.png --limit 0.8 --bin 1 --scale 4 || exit 1; \
+	  python3 $(ROOT)/scripts/ir_map.py $(2)/$$rail.voltage.csv $$rail \
+	    $(RUN_PICTURES)/rcf_top_ir$(4)_$$lower.png --limit 1.6 --bin 2 --scale 2 || exit 1; \
+	  python3 $(ROOT)/scripts/ir_map.py $(3)/$$rail.voltage.csv $$rail \
+	    $(RUN_PICTURES)/die_flat_ir$(4)_$$lower.png --limit 2.4 --bin 2 --scale 2 || exit 1; \
+	done
+
+.PHONY: run-pictures run-pictures-eco
 run-pictures:
 	@for stage in place eco; do \
 	  name=$$( [ $$stage = eco ] && echo routed || echo place ); \
@@ -532,15 +553,16 @@ run-pictures:
 	    BLOCK_DIR=$$( [ $$stage = eco ] && echo $(FIT)/routed_views || echo $(FIT)/views ) \
 	    PICTURE_OUT=$(RUN_PICTURES)/rcf_top_$$name.png $(VIEWER_RUN) $(ROOT)/flow/common/picture.tcl || exit 1; \
 	done
-	@for rail in VDD VSS; do \
-	  lower=$$(echo $$rail | tr A-Z a-z); \
-	  python3 $(ROOT)/scripts/ir_map.py $(SIGNOFF_OUT)/rcf_fit/ir/$$rail.voltage.csv $$rail \
-	    $(RUN_PICTURES)/rcf_fit_ir_$$lower.png --limit 0.8 --bin 1 --scale 4 || exit 1; \
-	  python3 $(ROOT)/scripts/ir_map.py $(SIGNOFF_OUT)/rcf_top/ir/$$rail.voltage.csv $$rail \
-	    $(RUN_PICTURES)/rcf_top_ir_$$lower.png --limit 1.6 --bin 2 --scale 2 || exit 1; \
-	  python3 $(ROOT)/scripts/ir_map.py $(FLAT_IR_DIR)/$$rail.voltage.csv $$rail \
-	    $(RUN_PICTURES)/die_flat_ir_$$lower.png --limit 2.4 --bin 2 --scale 2 || exit 1; \
-	done
+	@$(call ir_maps,$(RUN_PICTURE_FIT_IR),$(RUN_PICTURE_TOP_IR),$(RUN_PICTURE_FLAT_IR),)
+
+# The ECO's layouts and drop maps
+run-pictures-eco:
+	@env LEVEL=rcf_fit LEVEL_DIR=$(FIT) PICTURE_STAGE=ir_eco PICTURE_WIDTH=800 \
+	  PICTURE_OUT=$(RUN_PICTURES)/rcf_fit_ir_eco.png $(VIEWER_RUN) $(ROOT)/flow/common/picture.tcl
+	@env LEVEL=rcf_top LEVEL_DIR=$(TOP) PICTURE_STAGE=ir_eco PICTURE_WIDTH=800 ECO_FAST_LEF=$(ECO_FAST_LEF) \
+	  BLOCK_DIR=$(FIT)/ir_eco_views PICTURE_OUT=$(RUN_PICTURES)/rcf_top_ir_eco.png \
+	  $(VIEWER_RUN) $(ROOT)/flow/common/picture.tcl
+	@$(call ir_maps,$(RUN_PICTURE_FIT_ECO_IR),$(RUN_PICTURE_TOP_ECO_IR),$(RUN_PICTURE_FLAT_ECO_IR),_eco)
 
 # Flat static drop of the die, after both whole sign-off runs
 # The partitions' cells and grids are copied into the top, each instance at
