@@ -324,9 +324,9 @@ corner from bumps 50 to 70 um away. The corners therefore hold no macro.
 Power and static drop
 ---------------------
 
-At the virus workload a partition draws 75.0 mW and the whole die 317.5 mW
-(sign-off ``power``, run 10). The kit's typical Liberty puts each of the 42
-SRAM macros at about 3.8 mW of that.
+At the virus workload a partition draws 74.96 mW and the whole die
+317.26 mW (sign-off ``power`` of the ECO levels, run 12). The kit's typical
+Liberty puts each of the 42 SRAM macros at about 3.8 mW of that.
 
 Static drop at 1.25 times virus power must stay within 3% per rail, which is
 2.4% at virus power, shared as 0.8% in a partition and 1.6% at the top. The
@@ -336,41 +336,55 @@ each cell at the power of its level's sign-off run and feeds the die at the
 bump points above. It gives the die's drop and the top's share of it, which
 is the flat drop less the same cell's drop in the partition's own run.
 
-=====================================  ============  ============  =====  ==========================
-figure, at virus power                 VDD           VSS           limit  analysis
-=====================================  ============  ============  =====  ==========================
-partition's own drop                   0.46%         0.59%         0.8%   sign-off ``ir``, rcf_fit
-top's drop                             1.47%         1.46%         1.6%   sign-off ``ir``, rcf_top
-die, flat                              0.93%         0.97%         2.4%   ``make flat-ir``
-top's share of the flat drop           0.87%         0.88%         1.6%   ``make flat-ir``
-=====================================  ============  ============  =====  ==========================
+The delivered layouts are those of the static drop ECO (eco/README.rst),
+which added straps and vias in the hot windows of the frozen layouts and
+moved two leaf clock buffers at the top. Before is the frozen database
+(run 11, runs/011_frozen_signoff.rst), after the ECO (run 12,
+runs/012_ir_eco.rst):
 
-The figures come from run 10 (runs/010_static_drop_closure.rst), the whole
-sign-off runs and the flat analysis of commit 67d6903, whose layout differs
-from the final one by the top's port buffers alone. Run 9 had left the top's
-drop at 3.02% VDD and 2.62% VSS.
+=====================================  ===============  ===============  =====  ==========================
+figure, at virus power                 VDD              VSS              limit  analysis
+=====================================  ===============  ===============  =====  ==========================
+partition's own drop, before           0.464%           0.585%           0.8%   sign-off ``ir``, rcf_fit
+partition's own drop, after            0.442%           0.518%           0.8%   sign-off ``ir``, rcf_fit_eco
+top's drop, before                     1.469%           1.461%           1.6%   sign-off ``ir``, rcf_top
+top's drop, after                      1.470%           1.461%           1.6%   sign-off ``ir``, rcf_top_eco
+die, flat, before                      0.929%           0.972%           2.4%   ``make flat-ir``
+die, flat, after                       0.889%           0.905%           2.4%   ``make flat-ir-eco``
+top's share of the flat drop, before   0.908%           0.878%           1.6%   ``make flat-ir``
+top's share of the flat drop, after    0.667%           0.675%           1.6%   ``make flat-ir-eco``
+=====================================  ===============  ===============  =====  ==========================
 
-``make run-pictures`` draws the drop maps of the run. Each map's scale spans
-its level's limit.
+The sign-off command loads each partition at one node per M6 pin strap, and
+the top's worst points are such nodes (``u_fit2`` on VDD, ``u_fit1`` on
+VSS). Their drop lies in M8 and M9 between the bumps and the node, which the
+ECO did not change, so the top's sign-off figure did not move; the flat
+analysis is the die-level figure, and the ECO lowered it on both rails.
 
-===========================  ===========================
-map                          VDD and VSS
-===========================  ===========================
-partition, own drop          ``runs/rcf_fit_ir_vdd.png``,
-                             ``runs/rcf_fit_ir_vss.png``
-top, sign-off model          ``runs/rcf_top_ir_vdd.png``,
-                             ``runs/rcf_top_ir_vss.png``
-die, flat                    ``runs/die_flat_ir_vdd.png``,
-                             ``runs/die_flat_ir_vss.png``
-===========================  ===========================
+``make run-pictures`` and ``make run-pictures-eco`` draw the maps. Each
+map's scale spans its level's limit.
+
+===========================  ================================  ================================
+map                          before (run 11)                   after (run 12)
+===========================  ================================  ================================
+partition, own drop          ``runs/rcf_fit_ir_vdd.png``,      ``runs/rcf_fit_ir_eco_vdd.png``,
+                             ``runs/rcf_fit_ir_vss.png``       ``runs/rcf_fit_ir_eco_vss.png``
+top, sign-off model          ``runs/rcf_top_ir_vdd.png``,      ``runs/rcf_top_ir_eco_vdd.png``,
+                             ``runs/rcf_top_ir_vss.png``       ``runs/rcf_top_ir_eco_vss.png``
+die, flat                    ``runs/die_flat_ir_vdd.png``,     ``runs/die_flat_ir_eco_vdd.png``,
+                             ``runs/die_flat_ir_vss.png``      ``runs/die_flat_ir_eco_vss.png``
+===========================  ================================  ================================
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels to ``build/handoff/rcf_fit/``
 and ``build/handoff/rcf_top/``. They are generated from each level's final
-database (``build/rcf_fit/eco.odb`` and ``build/rcf_top/eco.odb``), are not
-committed, and you rebuild them from the repository with the same command.
+database, the static drop ECO's (``build/rcf_fit/ir_eco.odb`` and
+``build/rcf_top/ir_eco.odb``), are not committed, and you rebuild them from
+the repository with the same command. It needs the frozen levels' whole
+sign-off runs first, since the ECO takes its hot windows from their drop
+maps (``make signoff`` runs them in order).
 The top's views are written on the partition's own views, and its netlist
 and parasitics instantiate ``rcf_fit`` four times, so read both levels'
 views together.
@@ -412,8 +426,8 @@ Some results rest on an estimate or a partial check. Allow for these when
 you take the block.
 
 * DRC ran on the sign-off command's sample of windows only (54 of 270 in the
-  partition and 286 of 1,426 at the top in run 10). The other windows were
-  not checked.
+  partition and 286 of 1,426 at the top, in runs 11 and 12). The other
+  windows were not checked.
 * The kit has no antenna rules, so an antenna count of 0 proves nothing.
 * The kit ships no GDS for its SRAMs, so the GDS holds each SRAM as an
   outline with its pin labels only.
@@ -423,5 +437,7 @@ you take the block.
 * LVS traces the metal to the pins only. ASAP7 has no LVS deck, so no device
   was extracted.
 * The sign-off command's drop model of the top loads each partition at one
-  node per M6 pin. The flat analysis (``make flat-ir``) is the die-level
-  figure.
+  node per M6 pin. The flat analysis (``make flat-ir``, ``make
+  flat-ir-eco``) is the die-level figure, and the ECO's gain at the top is
+  measured there alone (``signoff/pending``).
+* The partition's setup margin at sign-off is +0.1 ps after the ECO.

@@ -13,7 +13,7 @@ frozen layouts from them, and the ECO has its own sign-off configurations
 The stage runs on the frozen layouts of commit 79fe749 (the database
 freeze, doc/specification.rst), with the hot windows of the whole sign-off
 runs of those layouts. Its results, before and after, are in
-``runs/011_ir_eco.rst``.
+``runs/012_ir_eco.rst``.
 
 Running it
 ----------

@@ -5,7 +5,7 @@ Each row is one run of the flow that decided something. Slack is setup slack
 in func mode at the slow corner with 5% derates and the specification's
 uncertainty: with ideal clocks up to placement (runs 1 to 6), with propagated
 clocks and extracted wires once routed (run 7), and from the sign-off
-command's whole run in runs 8 and 9. Hold is the worst hold slack
+command's whole run from run 8 on. Hold is the worst hold slack
 over the slow and fast corners. Up to run 6 the overflow column is the
 placement stage's congestion estimate; run 7 gives the global router's
 overflow and the detailed router's DRC count. Area is the die.
@@ -202,6 +202,50 @@ overflow and the detailed router's DRC count. Area is the die.
      - 0
      - 138,150
      - :doc:`010_static_drop_closure`
+   * - 11
+     - 519ff9e
+     - rcf_fit
+     - sign-off
+     - +0.5
+     - 0
+     - +9.6 (fast)
+     - 0
+     - 0
+     - 25,579
+     - :doc:`011_frozen_signoff`
+   * - 11
+     - 519ff9e
+     - rcf_top
+     - sign-off
+     - +14.8
+     - 0
+     - +10.5 (fast)
+     - 0
+     - 0
+     - 138,150
+     - :doc:`011_frozen_signoff`
+   * - 12
+     - e74e7e6
+     - rcf_fit ECO
+     - sign-off
+     - +0.1
+     - 0
+     - +9.5 (fast)
+     - 0
+     - 0
+     - 25,579
+     - :doc:`012_ir_eco`
+   * - 12
+     - e74e7e6, 92a5e9c
+     - rcf_top ECO
+     - sign-off
+     - +13.6
+     - 0
+     - +10.5 (fast)
+     - 0
+     - 0
+     - 138,150
+     - :doc:`012_ir_eco`
 
 The commit is the one whose files the run used.
 
@@ -210,20 +254,25 @@ The commit is the one whose files the run used.
 .. [#earlier] Of an earlier history, which was not kept. The same files
    landed as commits df4b84b to 3c7c199, and run 9 repeats the runs on them.
 
-Run 10 is the one that the README and the specification quote. Its top row
-joins the whole run of 67d6903 with the checks of the top that the port
-buffer fixes changed, run on commit 79fe749's layout. Before run 10, run 9 was the
-one quoted; the sizes at
-the floorplan still come from run 6. The chain
-change of record 004 decided a sign-off constraint check and did not move
-timing. Sign-off command runs are recorded in :doc:`006_bench_and_mutants`.
+Runs 11 and 12 are the ones that the README and the specification quote:
+run 11 is the whole ``make signoff`` of the frozen layouts from a clean
+clone, run 12 the static drop ECO on them, with the ECO levels' whole
+sign-off runs (the scripts of e74e7e6, the configurations of 92a5e9c).
+Before them, run 10 was the one quoted; the sizes at the floorplan still
+come from run 6. The chain change of record 004 decided a sign-off
+constraint check and did not move timing. Sign-off command runs are
+recorded in :doc:`006_bench_and_mutants`.
 
 The pictures ``rcf_fit_place.png``, ``rcf_top_place.png``,
 ``rcf_fit_routed.png`` and ``rcf_top_routed.png`` are the output of
-``make run-pictures`` for run 10, 800 pixels wide, and so are the drop maps
-``rcf_fit_ir_*.png`` (the partition's sign-off run), ``rcf_top_ir_*.png``
-(the top's) and ``die_flat_ir_*.png`` (the flat analysis), each scaled from
+``make run-pictures`` (the frozen layouts, 800 pixels wide), and so are the
+drop maps ``rcf_fit_ir_vdd.png`` and ``rcf_fit_ir_vss.png`` (the partition's
+sign-off run), ``rcf_top_ir_*.png`` (the top's) and ``die_flat_ir_*.png``
+(the flat analysis), all of run 11. ``make run-pictures-eco`` draws the ECO
+layouts ``rcf_fit_ir_eco.png`` and ``rcf_top_ir_eco.png`` and the maps of
+run 12 (``*_ir_eco_vdd.png``, ``*_ir_eco_vss.png``). Each map is scaled from
 no drop to its level's limit, with magenta over it. The files
-``008_signoff_*.txt``, ``009_signoff_*.txt`` and ``010_signoff_*.txt`` hold
-the verdict lines of the whole sign-off runs, and ``signoff.csv`` the figures
-that run 10 recorded.
+``008_signoff_*.txt`` to ``012_signoff_*.txt`` and
+``012_release_rcf_fit_eco.txt`` hold the verdict and check lines of the
+whole sign-off runs, and ``signoff.csv`` the figures that runs 11 and 12
+recorded.

@@ -14,6 +14,21 @@ rcf_fit,setup_slack_ns,0.000507
 rcf_fit,synth_cells,72396
 rcf_fit,timed_endpoints,58485
 rcf_fit,wire_length_um,393146
+rcf_fit_eco,bench_iteration_cycles,2255
+rcf_fit_eco,bench_load_cycles,3135
+rcf_fit_eco,bench_tile_cycles,12168
+rcf_fit_eco,cell_area_um2,11709.2
+rcf_fit_eco,core_area_um2,24867.6
+rcf_fit_eco,die_area_um2,25578.5
+rcf_fit_eco,excepted_endpoints,0
+rcf_fit_eco,exceptions,7
+rcf_fit_eco,hold_slack_ns,0.009513
+rcf_fit_eco,period_ns,0.7407
+rcf_fit_eco,power_mw,74.9554
+rcf_fit_eco,setup_slack_ns,9.6e-05
+rcf_fit_eco,synth_cells,72396
+rcf_fit_eco,timed_endpoints,58485
+rcf_fit_eco,wire_length_um,393200
 rcf_top,bench_iteration_cycles,2255
 rcf_top,bench_load_cycles,3135
 rcf_top,bench_tile_cycles,12168
@@ -30,18 +45,19 @@ rcf_top,setup_slack_ns,0.014848
 rcf_top,synth_cells,28008
 rcf_top,timed_endpoints,46882
 rcf_top,wire_length_um,450663
-rcf_fit_eco,bench_iteration_cycles,2255
-rcf_fit_eco,bench_load_cycles,3135
-rcf_fit_eco,bench_tile_cycles,12168
-rcf_fit_eco,cell_area_um2,11709.2
-rcf_fit_eco,core_area_um2,24867.6
-rcf_fit_eco,die_area_um2,25578.5
-rcf_fit_eco,excepted_endpoints,0
-rcf_fit_eco,exceptions,7
-rcf_fit_eco,hold_slack_ns,0.009513
-rcf_fit_eco,period_ns,0.7407
-rcf_fit_eco,power_mw,74.9554
-rcf_fit_eco,setup_slack_ns,9.6e-05
-rcf_fit_eco,synth_cells,72396
-rcf_fit_eco,timed_endpoints,58485
-rcf_fit_eco,wire_length_um,393200
+rcf_top_eco,bench_iteration_cycles,2255
+rcf_top_eco,bench_load_cycles,3135
+rcf_top_eco,bench_tile_cycles,12168
+rcf_top_eco,cell_area_um2,5591.08
+rcf_top_eco,core_area_um2,136516
+rcf_top_eco,die_area_um2,138150
+rcf_top_eco,excepted_endpoints,6994
+rcf_top_eco,exceptions,23
+rcf_top_eco,hold_slack_ns,0.010526
+rcf_top_eco,max_delays_ns,12.7407
+rcf_top_eco,period_ns,0.7407
+rcf_top_eco,power_mw,317.257
+rcf_top_eco,setup_slack_ns,0.013618
+rcf_top_eco,synth_cells,28008
+rcf_top_eco,timed_endpoints,46882
+rcf_top_eco,wire_length_um,450839

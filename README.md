@@ -8,65 +8,76 @@ hardened fit partitions (`rcf_fit`, two lanes each) under a top level
 (`rcf_top`) that distributes the tile, holds the kernel table and solves the
 4 x 4 system in FP32.
 
-![rcf_top routed](runs/rcf_top_routed.png)
+![rcf_top after the static drop ECO](runs/rcf_top_ir_eco.png)
 
-The routed top level (run 10 of `runs/runs.rst`): the four partition
-abstracts against the die edges, the spine with the two table macros facing
-their pin channel, and the M7 to M9 power straps. `runs/` also holds both
-levels placed and routed, and the static-drop map of each level.
+The final top level, after the static drop ECO (run 12 of `runs/runs.rst`):
+the four partitions against the die edges, the spine with the two table
+macros facing their pin channel, and the M7 to M9 power straps. `runs/`
+also holds both levels placed, routed and after the ECO, and the
+static-drop maps of each level before and after the ECO.
 
-**Status.** `rcf_fit` signs off (`SIGNOFF PASS`, run 10). `rcf_top` is not signed off:
-its whole sign-off run on commit 67d6903 passed 28 checks and failed one,
-`electrical` (17 ports without a port buffer), which the flow then fixed.
-On the final layout of commit 79fe749 the sign-off command's `electrical`,
-`slack`, `corners`, `parasitics` and `placement` checks pass, but the top's
-whole run has not been repeated on it. The static drop now passes at both
-levels in the sign-off command's model and in the flat analysis of the die
-(`make flat-ir`), and `signoff/pending` is empty. The RTL and the database are frozen at commit
-79fe749: `make` at that commit rebuilds the layouts that the IR ECO starts
-from (see the specification, RTL freeze). The kit has no GDS for its SRAM
-macros, so the merged GDS holds them as outlines with pin labels. The tools
-are named in `tools/README.rst`.
+**Status.**
+
+- The frozen database (commit 79fe749) is signed off: one `make signoff`
+  from a clean clone of commit 519ff9e gave `SIGNOFF PASS` at `rcf_fit` and
+  at `rcf_top`, and every own check passed (run 11, 17 passed, 0 failed).
+  The RTL and the database are frozen at 79fe749 (the specification,
+  Database freeze and static drop ECO).
+- The static drop ECO (`eco/`) ran on those layouts (run 12). The
+  partition's ECO is signed off: `SIGNOFF PASS` in its whole run and in its
+  `--release` run. The top's ECO is **not signed off**: its whole run is
+  `SIGNOFF OPEN`, with one open item, the goal that its worse rail's drop
+  come out below the frozen figure (1.4697% against at most 1.46%). The
+  command's worst points at the top are the partitions' load nodes, which
+  no strap of the top reaches; that row of `signoff/pending` is a `tool:`
+  row, and the flat analysis of the die stands in (`make flat-ir-eco`, which
+  passes: every flat figure fell on both rails). Its `--release` run
+  therefore fails on that open item.
+- The one `make signoff` from a clean checkout that runs the frozen levels,
+  the ECO and the ECO levels together has not run yet, and release 1.0 is
+  not named.
+
+The kit has no GDS for its SRAM macros, so the merged GDS holds them as
+outlines with pin labels. The tools are named in `tools/README.rst`.
 
 ## Targets and results
 
-Figures from run 10 of `runs/runs.rst`: `make signoff` from a clean clone of
-commit 67d6903 (both levels to GDS, the whole sign-off run of each, the own
-checks and the flat drop), the sign-off command's checks of the top that
-commit 79473de changed, run on its layout, and the bench run of the same
-RTL.
+Figures of the frozen layouts come from run 11 (`make signoff` from a clean
+clone of commit 519ff9e), those after the ECO from run 12 (the ECO on the
+same layouts with the scripts of commit e74e7e6 and the configurations of
+92a5e9c, the whole sign-off runs of both ECO levels and the own checks on
+the ECO layouts). The ECO layouts are the final ones.
 
-| target | limit | rcf_fit | rcf_top | source |
-|---|---|---|---|---|
-| sign-off run | SIGNOFF PASS | PASS (67d6903) | FAIL, electrical only (67d6903); electrical, slack, corners pass at 79fe749 | `signoff run`, `runs/010_signoff_*.txt` |
-| setup slack, all modes and corners | at least 0 | +0.5 ps | +14.8 ps (79fe749) | sign-off `slack` |
-| hold slack, all modes and corners | at least 0 | +9.6 ps | +10.5 ps (79fe749) | sign-off `slack` |
-| flat setup / hold slack, both levels | at least 0 | | +12.3 / +10.5 ps | `scripts/flat_check.py` |
-| router DRC violations, overflow | 0 | 0, 0 | 0, 0 | route report, sign-off `routing` |
-| DRC and LVS | clean | clean | clean (67d6903) | sign-off `drc`, `lvs` |
-| static IR drop per rail, VDD / VSS | 0.8% / 1.6% | 0.46% / 0.59% | 1.47% / 1.46% (67d6903) | sign-off `ir` |
-| static drop of the die, flat, VDD / VSS | 2.4% | | 0.93% / 0.97% (67d6903) | `make flat-ir` |
-| top's share of the flat drop, VDD / VSS | 1.6% | | 0.87% / 0.88% (67d6903) | `make flat-ir` |
-| power at the virus workload | | 75.0 mW | 317.5 mW (whole die) | sign-off `power` |
-| outline | at most 25,800 / 139,000 um2 | 25,579 um2 | 138,150 um2 | sign-off `goals` |
-| cells after synthesis | about 75,000 / 35,000 | 72,396 | 28,008 | synthesis report |
-| utilization at the floorplan | 62% | 62.5% | n/a | `scripts/check_floorplan.py` |
-| SLVT share of cells | at most 32% | 0% | 0.0% overall | `scripts/vt_share.py` |
-| table read to every lane register | at most 5 cycles | 5 | 5 | `scripts/coef_latency.py` |
-| tile load, workload | at most 3,200 cycles | | 3,135 | bench, `+test=virus` |
-| iteration, workload | at most 2,300 cycles (exactly 2,255) | | 2,255 | bench, `+test=virus` |
-| tile, workload | at most 12,400 cycles | | 12,168 | bench, `+test=virus` |
-| scan chain length | at most 700 flops | 322 | 436 | `scripts/check_floorplan.py`, `scripts/scan_flush.py` |
-| clock insertion delay, all levels | at most 650 ps | | 562.2 to 617.9 ps (slow) | `scripts/flat_check.py` |
-| clock skew, all levels | at most 120 ps | | 55.7 ps (slow), 20.7 ps (fast) | `scripts/flat_check.py` |
-| coverage, lines / branches | 90% | 99.6% / 99.4% | 95.6% / 90.9% | sign-off `coverage` |
-| mutants caught, all / control | 85% / 70% | 93.3% / 85% | 93.3% / 75% (61e04c8 bench) | sign-off `mutants` |
+| target | limit | rcf_fit frozen (run 11) | rcf_fit ECO (run 12) | rcf_top frozen (run 11) | rcf_top ECO (run 12) | source |
+|---|---|---|---|---|---|---|
+| sign-off run | SIGNOFF PASS | PASS | PASS, and PASS with `--release` | PASS | OPEN: goal on the drop (tool row) | `signoff run`, `runs/011_*.txt`, `runs/012_*.txt` |
+| setup slack, all modes and corners | at least 0 | +0.5 ps | +0.1 ps | +14.8 ps | +13.6 ps | sign-off `slack` |
+| hold slack, all modes and corners | at least 0 | +9.6 ps | +9.5 ps | +10.5 ps | +10.5 ps | sign-off `slack` |
+| flat setup / hold slack, all levels | at least 0 | | | +12.3 / +10.5 ps | +12.3 / +10.5 ps | `scripts/flat_check.py` |
+| router DRC violations, overflow | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | route reports, sign-off `routing` |
+| DRC and LVS | clean | clean | clean | clean | clean | sign-off `drc`, `lvs` |
+| static IR drop per rail, VDD / VSS | 0.8% / 1.6% | 0.464% / 0.585% | 0.442% / 0.518% | 1.469% / 1.461% | 1.470% / 1.461% | sign-off `ir` |
+| ECO: worse rail below the frozen figure | below | | 0.518% < 0.585% | | 1.470%, not below (open) | sign-off `goals` |
+| static drop of the die, flat, VDD / VSS | 2.4% | | | 0.929% / 0.972% | 0.889% / 0.905% | `make flat-ir`, `make flat-ir-eco` |
+| top's share of the flat drop, VDD / VSS | 1.6% | | | 0.908% / 0.878% | 0.667% / 0.675% | `make flat-ir`, `make flat-ir-eco` |
+| power at the virus workload | | 74.95 mW | 74.96 mW | 317.24 mW (die) | 317.26 mW (die) | sign-off `power` |
+| outline | at most 25,800 / 139,000 um2 | 25,579 um2 | 25,579 um2 | 138,150 um2 | 138,150 um2 | sign-off `goals` |
+| cells after synthesis | about 75,000 / 35,000 | 72,396 | 72,396 | 28,008 | 28,008 | synthesis report |
+| utilization at the floorplan | 62% | 62.5% | | n/a | | `scripts/check_floorplan.py` |
+| SLVT share of cells | at most 32% | 0% | 0% | 0.0% overall | 0.0% overall | `scripts/vt_share.py` |
+| table read to every lane register | at most 5 cycles | 5 | 5 | 5 | 5 | `scripts/coef_latency.py` |
+| tile load, workload | at most 3,200 cycles | | | 3,135 | 3,135 | bench, `+test=virus` |
+| iteration, workload | at most 2,300 cycles (exactly 2,255) | | | 2,255 | 2,255 | bench, `+test=virus` |
+| tile, workload | at most 12,400 cycles | | | 12,168 | 12,168 | bench, `+test=virus` |
+| scan chain length | at most 700 flops | 322 | 322 | 436 | 436 | `scripts/check_floorplan.py`, `scripts/scan_flush.py` |
+| clock insertion delay, all levels | at most 650 ps | | | 617.9 ps (slow) | 623.9 ps (slow) | `scripts/flat_check.py` |
+| clock skew, all levels | at most 120 ps | | | 55.7 / 20.7 ps (slow / fast) | 57.4 / 21.9 ps | `scripts/flat_check.py` |
+| coverage, lines / branches | 90% | 99.6% / 99.4% | 99.6% / 99.4% | 95.6% / 90.9% | 95.6% / 90.9% | sign-off `coverage` |
+| mutants caught, all / control | 85% / 70% | 93.3% / 85% | 93.3% / 85% | 93.3% / 75% | 93.3% / 75% | sign-off `mutants` |
 
-The top's slack figures are those of its checks on commit 79fe749's layout;
-its drop, DRC, LVS and power come from the whole run of 67d6903, whose
-layout differs by the port buffers alone. The top's mutation score is that
-of the bench with the exact cycle-count checks (`--only mutants`); the whole
-run of 67d6903, before those checks, caught 27 of 30 (90%).
+The static drop before and after the ECO, the hot spots and what stands in
+them, the ECO's straps, vias and moved buffers, and the timing after it are
+in `runs/012_ir_eco.rst`; the frozen run is `runs/011_frozen_signoff.rst`.
 
 ## Running the checks
 
@@ -86,17 +97,23 @@ proof of the scan-port false paths, the top's bump points against its
 floorplan, threshold-voltage share, four-state reset check, scan flush of
 both final netlists). The sign-off command's bench and mutation checks of
 each level run beside the flow. It ends with a line `N passed, M failed`;
-logs are in `build/checks/`. From a clean clone it takes about 21 minutes. The whole sign-off runs are not part of it, since each takes
-up to half an hour and 36 GB. Run them with
+logs are in `build/checks/`. From a clean clone it takes about 22 minutes
+(run on commit 58f598a with an empty HOME). The whole sign-off runs are not
+part of it, since each takes 45 to 75 minutes and up to 36 GB. Run them with
 
     make signoff
 
 which builds both levels to GDS, runs `signoff run` on `rcf_fit` and then on
 `rcf_top`, and then the equivalence checks, the own checks and the flat
 static drop of the die (`make flat-ir`, which reads the per-instance power of
-both sign-off runs). Its sign-off checks pass only on `SIGNOFF PASS`; add
-`SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`. The results stand in
-`runs/`.
+both sign-off runs). It then runs the static drop ECO of both levels from
+those runs' drop maps (`make ir-eco`, see `eco/README.rst`), `signoff run`
+on `rcf_fit_eco` and `rcf_top_eco`, the own checks on the ECO layouts and the
+flat drop after the ECO (`make flat-ir-eco`). Its sign-off checks pass only
+on `SIGNOFF PASS`; add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`,
+or `SIGNOFF_FINAL_ARGS=--release` for a release run of the ECO levels. The
+frozen part took 147 minutes in run 11; the ECO levels' whole runs take
+about 50 and 80 minutes more. The results stand in `runs/`.
 
 Other targets: `make place` (both levels to placement), `make route`
 (clock trees, routing, ECO, views, flat timing), `make equivalence`,
@@ -105,7 +122,8 @@ drop of every layer, for `scripts/ir_split.py`), `make gds`, `make fit`,
 `make top`, `make pictures`, `make run-pictures` (the layout pictures and
 drop maps of `runs/`), `make handoff` and `make handoff-check` (the hand-off
 views of each level, see `doc/integration.rst`), `make unit-tests`,
-`make flow-summary`. The sign-off configurations take `-D build=PATH`, so a
+`make flow-summary`, `make ir-eco`, `make flat-ir-eco`,
+`make run-pictures-eco`. The sign-off configurations take `-D build=PATH`, so a
 scratch build can be judged with `signoff run ... --only ... -D build=PATH`.
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files, and a stage reruns only when the content of its inputs
@@ -133,6 +151,7 @@ changes.
 | `tests/` | generated test cases (`tests/cases/`, with their generator), unit tests, the four-state check's bench |
 | `constraints/` | SDC per level and mode (func, shift, bist) and for the flow |
 | `flow/` | the layout scripts, shared and per level |
+| `eco/` | the static drop ECO on the frozen layouts |
 | `tools/` | tool names, options and the synthesis script |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `designs/` | design descriptions read by the sign-off command |
