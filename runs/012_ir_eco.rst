@@ -202,4 +202,4 @@ Weaknesses
 * The whole runs of the ECO levels used the stage on a build other than a
   clean checkout's, with byte-identical frozen layouts; the one ``make
   signoff`` that runs every level from a clean checkout has not run yet.
-* TOP_RELEASE
+* ``rcf_top_eco`` has no ``--release`` run recorded here yet.
