@@ -65,9 +65,11 @@ difference out of your share of the budget.
 
 The insertion delay from the ``clk`` port to any register of either level
 must stay at or below 650 ps, and the skew over all registers of all levels
-at or below 120 ps (:doc:`specification`, Targets). Run 9 measured an
-insertion delay of 586.4 to 611.9 ps and a skew of 25.5 ps at the slow
-corner, and a skew of 16.9 ps at the fast corner (``scripts/flat_check.py``).
+at or below 120 ps (:doc:`specification`, Targets). On the final (ECO)
+layouts, run 12 measured an insertion delay of 566.5 to 623.9 ps over the
+47,749 ``clk`` registers of all levels, a skew of 57.4 ps at the slow corner
+and 21.9 ps at the fast corner, and ``hclk`` at 616.0 to 617.6 ps
+(``make ir-eco-flat``, ``scripts/flat_check.py``).
 
 Resets
 ------
