@@ -102,7 +102,8 @@ TABLE_READ    0x074   WO    \-              loads table step bits 7:0 into the s
 LOAD_CYCLES   0x080   RO    0               cycles from the first to the last accepted beat of
                                             the last tile
 ITER_CYCLES   0x084   RO    0               cycles of the longest iteration of the last tile,
-                                            from its table-step request to its solve's end
+                                            from its prep_start to its solve_done
+                                            (2,255; specification, Iteration timing)
 TILE_CYCLES   0x088   RO    0               cycles from the first accepted beat of the last
                                             tile to its record's first valid beat
 ============  ======  ====  ==============  =================================================
