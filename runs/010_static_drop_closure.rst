@@ -261,9 +261,10 @@ stimulus see:
 The lane sum readout left its index at 14 after the last sum, a read past
 the end of its array in every cycle between readouts. The RTL now holds the
 index on the last sum (design review row F3). A strict equivalence run
-(``golden_x: free``) of the partition then ended with no proof within its
-300 s budget, so the job keeps an x of the RTL as a don't-care; the lane sum
-no longer produces one, and a bound check asserts the register file's reads.
+(an x of the RTL not taken as a don't-care) of the partition then ended
+with no proof within its 300 s budget, so the job keeps an x of the RTL as
+a don't-care; the lane sum no longer produces one, and a bound check
+asserts the register file's reads.
 
 Other items
 -----------
