@@ -11,8 +11,8 @@ configurations as of commit 92a5e9c). The whole sign-off run of each ECO
 level then ran with ``--record``, and ``rcf_fit_eco`` once more with
 ``--release``; the own checks and the flat drop ran on the ECO layouts
 (``make ir-eco-own-checks ir-eco-equivalence ir-eco-scan-flush
-flat-ir-eco``). This is not yet the one ``make signoff`` from a clean
-checkout that runs the frozen and the ECO levels together.
+flat-ir-eco``). The one ``make signoff`` from a clean checkout that runs
+the frozen and the ECO levels together is run 13 (:doc:`013_release`).
 
 Hot spots before the ECO
 ------------------------
@@ -200,6 +200,8 @@ Weaknesses
 * The ECO leaves the top's sign-off figure where it was; only the flat
   analysis measures the top's gain.
 * The whole runs of the ECO levels used the stage on a build other than a
-  clean checkout's, with byte-identical frozen layouts; the one ``make
-  signoff`` that runs every level from a clean checkout has not run yet.
-* ``rcf_top_eco`` has no ``--release`` run recorded here yet.
+  clean checkout's, with byte-identical frozen layouts. The one ``make
+  signoff`` that runs every level from a clean checkout is run 13
+  (:doc:`013_release`), which gave the same check lines and figures, and
+  the ``--release`` run of ``rcf_top_eco`` there, which fails on the open
+  goal.

@@ -246,6 +246,50 @@ overflow and the detailed router's DRC count. Area is the die.
      - 0
      - 138,150
      - :doc:`012_ir_eco`
+   * - 13
+     - 4c566ac
+     - rcf_fit
+     - sign-off
+     - +0.5
+     - 0
+     - +9.6 (fast)
+     - 0
+     - 0
+     - 25,579
+     - :doc:`013_release`
+   * - 13
+     - 4c566ac
+     - rcf_top
+     - sign-off
+     - +14.8
+     - 0
+     - +10.5 (fast)
+     - 0
+     - 0
+     - 138,150
+     - :doc:`013_release`
+   * - 13
+     - 4c566ac
+     - rcf_fit ECO
+     - sign-off
+     - +0.1
+     - 0
+     - +9.5 (fast)
+     - 0
+     - 0
+     - 25,579
+     - :doc:`013_release`
+   * - 13
+     - 4c566ac
+     - rcf_top ECO
+     - sign-off
+     - +13.6
+     - 0
+     - +10.5 (fast)
+     - 0
+     - 0
+     - 138,150
+     - :doc:`013_release`
 
 The commit is the one whose files the run used.
 
@@ -254,7 +298,10 @@ The commit is the one whose files the run used.
 .. [#earlier] Of an earlier history, which was not kept. The same files
    landed as commits df4b84b to 3c7c199, and run 9 repeats the runs on them.
 
-Runs 11 and 12 are the ones that the README and the specification quote:
+Run 13 is the release run that the README quotes: one ``make signoff``
+from a clean clone of 4c566ac, which rebuilt the frozen layouts, ran the
+static drop ECO and judged all four configurations, the ECO levels with
+``--release``. Its check lines and figures equal those of runs 11 and 12:
 run 11 is the whole ``make signoff`` of the frozen layouts from a clean
 clone, run 12 the static drop ECO on them, with the ECO levels' whole
 sign-off runs (the scripts of e74e7e6, the configurations of 92a5e9c).
@@ -273,6 +320,9 @@ layouts ``rcf_fit_ir_eco.png`` and ``rcf_top_ir_eco.png`` and the maps of
 run 12 (``*_ir_eco_vdd.png``, ``*_ir_eco_vss.png``). Each map is scaled from
 no drop to its level's limit, with magenta over it. The files
 ``008_signoff_*.txt`` to ``012_signoff_*.txt`` and
-``012_release_rcf_fit_eco.txt`` hold the verdict and check lines of the
-whole sign-off runs, and ``signoff.csv`` the figures that runs 11 and 12
-recorded.
+``012_release_rcf_fit_eco.txt``, and ``013_signoff_*.txt`` and
+``013_release_*.txt`` hold the verdict and check lines of the whole
+sign-off runs, and ``signoff.csv`` the figures that runs 11 and 12
+recorded (run 13's recording runs left it unchanged). Drawn again from
+run 13 (``make run-pictures run-pictures-eco`` in its clone), all 18
+pictures came out byte for byte the same.
