@@ -712,6 +712,11 @@ the hot windows of its own cells, and its gain is measured by the flat
 analysis of the die (``make flat-ir-eco``): each rail's drop of the die and
 the top's share must come out below the frozen layouts' flat figures.
 
+Release 1.0 is commit 4c566ac. Its one ``make signoff`` from a clean
+checkout (runs/013_release.rst) rebuilt the frozen layouts with the check
+lines and figures of the freeze's own sign-off runs, ran the ECO and judged
+the ECO levels with ``--release``.
+
 Control details
 ---------------
 

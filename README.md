@@ -16,41 +16,43 @@ macros facing their pin channel, and the M7 to M9 power straps. `runs/`
 also holds both levels placed, routed and after the ECO, and the
 static-drop maps of each level before and after the ECO.
 
-**Status.**
+**Status.** Release 1.0 is commit 4c566ac. One `make signoff` from a clean
+clone of it (run 13, `runs/013_release.rst`) rebuilt both levels to GDS, ran
+the static drop ECO and judged every level:
 
-- The frozen database (commit 79fe749) is signed off: one `make signoff`
-  from a clean clone of commit 519ff9e gave `SIGNOFF PASS` at `rcf_fit` and
-  at `rcf_top`, and every own check passed (run 11, 17 passed, 0 failed).
-  The RTL and the database are frozen at 79fe749 (the specification,
-  Database freeze and static drop ECO).
-- The static drop ECO (`eco/`) ran on those layouts (run 12). The
-  partition's ECO is signed off: `SIGNOFF PASS` in its whole run and in its
-  `--release` run. The top's ECO is **not signed off**: its whole run is
-  `SIGNOFF OPEN`, with one open item, the goal that its worse rail's drop
-  come out below the frozen figure (1.4697% against at most 1.46%). The
-  command's worst points at the top are the partitions' load nodes, which
-  no strap of the top reaches; that row of `signoff/pending` is a `tool:`
-  row, and the flat analysis of the die stands in (`make flat-ir-eco`, which
-  passes: every flat figure fell on both rails). Its `--release` run
-  therefore fails on that open item.
-- The one `make signoff` from a clean checkout that runs the frozen levels,
-  the ECO and the ECO levels together has not run yet, and release 1.0 is
-  not named.
+- Signed off: the frozen database at both levels, `SIGNOFF PASS` at
+  `rcf_fit` and at `rcf_top`, and the partition's ECO, `SIGNOFF PASS` at
+  `rcf_fit_eco` with `--release`. Every own check passed before and after
+  the ECO: flat timing, insertion and skew, Vt share, coefficient latency,
+  four-state reset check, scan flush of every chain, equivalence of both
+  levels, and the flat static drop of the die and of the top's share.
+- Open: the top's ECO is **not signed off**. Its `--release` run is
+  `SIGNOFF FAIL` on one item, the goal that its worse rail's drop come out
+  below the frozen figure (1.4697% against at most 1.46%). The command's
+  worst point on each rail at the top is a partition's load node, which no
+  strap of the top reaches; that row of `signoff/pending` is a `tool:` row,
+  and the flat analysis of the die stands in (`make flat-ir-eco`, which
+  passes: every flat figure fell on both rails). All of the top ECO's
+  other checks passed, and it meets every limit of the specification,
+  1.47% / 1.46% against 1.6% among them.
+- The database freeze is commit 79fe749 (the specification, Database freeze
+  and static drop ECO); `make` at 4c566ac rebuilds the same layouts, whose
+  check lines, figures and pictures equal those of runs 11 and 12.
 
 The kit has no GDS for its SRAM macros, so the merged GDS holds them as
 outlines with pin labels. The tools are named in `tools/README.rst`.
 
 ## Targets and results
 
-Figures of the frozen layouts come from run 11 (`make signoff` from a clean
-clone of commit 519ff9e), those after the ECO from run 12 (the ECO on the
-same layouts with the scripts of commit e74e7e6 and the configurations of
-92a5e9c, the whole sign-off runs of both ECO levels and the own checks on
-the ECO layouts). The ECO layouts are the final ones.
+Every figure comes from run 13, the release run: `make signoff
+SIGNOFF_ARGS=--record SIGNOFF_FINAL_ARGS=--release` from a clean clone of
+commit 4c566ac. Its figures equal those of runs 11 (the frozen layouts, commit
+519ff9e) and 12 (the ECO, scripts of e74e7e6). The ECO layouts are the final
+ones.
 
-| target | limit | rcf_fit frozen (run 11) | rcf_fit ECO (run 12) | rcf_top frozen (run 11) | rcf_top ECO (run 12) | source |
+| target | limit | rcf_fit frozen (run 13) | rcf_fit ECO (run 13) | rcf_top frozen (run 13) | rcf_top ECO (run 13) | source |
 |---|---|---|---|---|---|---|
-| sign-off run | SIGNOFF PASS | PASS | PASS, and PASS with `--release` | PASS | OPEN: goal on the drop (tool row) | `signoff run`, `runs/011_*.txt`, `runs/012_*.txt` |
+| sign-off run | SIGNOFF PASS | PASS | PASS with `--release` | PASS | FAIL with `--release`: goal on the drop (tool row) | `signoff run`, `runs/013_*.txt` |
 | setup slack, all modes and corners | at least 0 | +0.5 ps | +0.1 ps | +14.8 ps | +13.6 ps | sign-off `slack` |
 | hold slack, all modes and corners | at least 0 | +9.6 ps | +9.5 ps | +10.5 ps | +10.5 ps | sign-off `slack` |
 | flat setup / hold slack, all levels | at least 0 | | | +12.3 / +10.5 ps | +12.3 / +10.5 ps | `scripts/flat_check.py` |
@@ -73,11 +75,12 @@ the ECO layouts). The ECO layouts are the final ones.
 | clock insertion delay, all levels | at most 650 ps | | | 617.9 ps (slow) | 623.9 ps (slow) | `scripts/flat_check.py` |
 | clock skew, all levels | at most 120 ps | | | 55.7 / 20.7 ps (slow / fast) | 57.4 / 21.9 ps | `scripts/flat_check.py` |
 | coverage, lines / branches | 90% | 99.6% / 99.4% | 99.6% / 99.4% | 95.6% / 90.9% | 95.6% / 90.9% | sign-off `coverage` |
-| mutants caught, all / control | 85% / 70% | 93.3% / 85% | 93.3% / 85% | 93.3% / 75% | 93.3% / 75% | sign-off `mutants` |
+| mutants caught, all / control | 85% / 70% | 93.3% / 85% | 93.3% / 85% | 93.3% / 75% (90.0% / 75% by the design's own bench alone) | 90.0% / 75% (release: the design's own bench alone) | sign-off `mutants` |
 
 The static drop before and after the ECO, the hot spots and what stands in
 them, the ECO's straps, vias and moved buffers, and the timing after it are
-in `runs/012_ir_eco.rst`; the frozen run is `runs/011_frozen_signoff.rst`.
+in `runs/012_ir_eco.rst`; the frozen run is `runs/011_frozen_signoff.rst`,
+and the release run `runs/013_release.rst`.
 
 ## Running the checks
 
@@ -97,8 +100,9 @@ proof of the scan-port false paths, the top's bump points against its
 floorplan, threshold-voltage share, four-state reset check, scan flush of
 both final netlists). The sign-off command's bench and mutation checks of
 each level run beside the flow. It ends with a line `N passed, M failed`;
-logs are in `build/checks/`. From a clean clone it takes about 22 minutes
-(run on commit 58f598a with an empty HOME). The whole sign-off runs are not
+logs are in `build/checks/`. From a clean clone it takes 20 to 27 minutes
+(26.4 minutes on commit 4c566ac with an empty HOME, on 5 cores beside the
+release run). The whole sign-off runs are not
 part of it, since each takes 45 to 75 minutes and up to 36 GB. Run them with
 
     make signoff
@@ -112,8 +116,8 @@ on `rcf_fit_eco` and `rcf_top_eco`, the own checks on the ECO layouts and the
 flat drop after the ECO (`make flat-ir-eco`). Its sign-off checks pass only
 on `SIGNOFF PASS`; add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`,
 or `SIGNOFF_FINAL_ARGS=--release` for a release run of the ECO levels. The
-frozen part took 147 minutes in run 11; the ECO levels' whole runs take
-about 50 and 80 minutes more. The results stand in `runs/`.
+whole command took 262 minutes in run 13 (8 threads for the flow, 4 jobs for
+the sign-off command). The results stand in `runs/`.
 
 Other targets: `make place` (both levels to placement), `make route`
 (clock trees, routing, ECO, views, flat timing), `make equivalence`,
