@@ -166,7 +166,7 @@ changes to the architecture or the RTL add rows here.
        runs of the partition, in which an x of the RTL is not a don't-care,
        ended with no answer: within the check's 300 s budget, and in three
        longer probes of up to 46 minutes, with and without the reset named
-       (``tools/eqcheck/README.rst``). The check keeps an x of the RTL as a
+       (``tools/README.rst``). The check keeps an x of the RTL as a
        don't-care; that the out-of-range reads are unreachable rests on the
        bound bench check, not on a proof.
      - equivalence of both levels; the bound checks of the second sign-off

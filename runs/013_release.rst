@@ -120,7 +120,7 @@ CI (``.ci/run`` in another clean clone of 4c566ac, empty HOME, on 5 cores
 beside the release run) gave ``21 passed, 0 failed`` in 26.4 minutes.
 Three strict equivalence probes of the frozen partition netlist, in which an
 x of the RTL is not a don't-care, ran on other cores and ended with no
-answer after 14, 46 and 46 minutes (``tools/eqcheck/README.rst``); the
+answer after 14, 46 and 46 minutes (``tools/README.rst``); the
 flow's equivalence check still takes an x of the RTL as a don't-care.
 
 Weaknesses
