@@ -28,6 +28,9 @@ HUGE_LAMBDA = 0x77C00000
 INFINITY = 0x7F800000
 SEED_SEARCH_LIMIT = 1 << 20
 
+# Table step that the unsharp case replaces, read by no other case
+UNSHARP_STEP = 200
+
 
 def bits(values):
     return [value if isinstance(value, int) else formats.float_bits(value) for value in values]
@@ -47,6 +50,33 @@ def layout_tile(rng, truth, noise, low=None, high=None, blank_edge=False):
     reference = tiles.render_layout(rng, low, high)
     edge = np.zeros_like(reference) if blank_edge else tiles.edge_map(reference)
     captured = tiles.capture(rng, reference, edge, *truth, noise)
+    return reference, edge, captured
+
+
+def unsharp_classes(step):
+    # Take half the blur of a table step from a unit impulse, so that every
+    # side tap of K is negative and the taps sum to 0.5
+    classes = -0.5 * kernel_table.class_kernel(step)
+    classes[0] += 1.0
+    return classes
+
+
+def unsharp_row(step):
+    kernel = kernel_table.quantize(unsharp_classes(step), 1 << (kernel_table.FRACTION_BITS - 1))
+    derivative = kernel_table.quantize(-0.5 * kernel_table.class_derivative(step), 0)
+    return kernel + derivative
+
+
+def unsharp_tile(rng, truth, noise):
+    b, _, g, o = truth
+    reference = tiles.render_layout(rng, 40, 200)
+    edge = tiles.edge_map(reference)
+
+    # Capture through the same kernel
+    classes = unsharp_classes(UNSHARP_STEP)
+    model = g * (tiles.blur(reference, classes) + b * tiles.blur(edge, classes)) + o
+    model += rng.normal(0.0, noise, model.shape)
+    captured = np.clip(np.rint(model), 0, 255).astype(np.uint8)
     return reference, edge, captured
 
 
@@ -151,6 +181,13 @@ def build_cases():
     captured = tiles.capture(rng, flat, np.zeros_like(flat), *truth, 1.0)
     yield 'flat_ref', (flat, np.zeros_like(flat), captured), config(b=0.0625, s=40.0), truth
 
+    # A NaN floor fails the s pivot, so every sweep reads the replaced row
+    rng = np.random.default_rng(3008)
+    truth = (0.1, float(UNSHARP_STEP), 1.2, 6.0)
+    unsharp_config = config(b=0.05, s=float(UNSHARP_STEP), g=1.0, o=2.0, eps=(EPS, NAN, EPS, EPS))
+    yield ('unsharp', unsharp_tile(rng, truth, 1.0), unsharp_config, truth,
+           {UNSHARP_STEP: unsharp_row(UNSHARP_STEP)})
+
     rng = np.random.default_rng(3003)
     truth = (0.1, 10.4, 1.1, 3.0)
     yield 'width_between', layout_tile(rng, truth, 0.8), config(s=10.0), truth
@@ -207,8 +244,11 @@ def check_case(folder, record):
 def main():
     table = kernel_table.full_table()
     names = []
-    for name, (reference, edge, captured), configs, truth in build_cases():
+    for name, (reference, edge, captured), configs, truth, *own_rows in build_cases():
         beats = stream.build_stream(reference, edge, captured)
+
+        # Replace the table rows that the case brings
+        case_table = {**table, **own_rows[0]} if own_rows else table
         if isinstance(configs, list):
             configs = {name: configs}
 
@@ -217,12 +257,12 @@ def main():
         steps = set()
         for case_name, config_words in list(configs.items()):
             if callable(config_words):
-                config_words = config_words(beats, table)
+                config_words = config_words(beats, case_table)
                 configs[case_name] = config_words
             print(f'{case_name}: running the model', flush=True)
-            results[case_name] = rcf_model.run_tile(beats, config_words, table)
+            results[case_name] = rcf_model.run_tile(beats, config_words, case_table)
             steps.update(entry['step'] for entry in results[case_name][1])
-        rows = {step: table[step] for step in sorted(steps)}
+        rows = {step: case_table[step] for step in sorted(steps)}
 
         for case_name, config_words in configs.items():
             record, history = results[case_name]
