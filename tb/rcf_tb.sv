@@ -1907,19 +1907,23 @@ module rcf_tb;
     logic [127:0] beat0;
     load_case(0, "blank_edge");
     load_case(1, "flat_ref");
+    load_case(2, "unsharp");
     write_table();
     write_config(0);
     fork
       begin
         send_full(0);
         send_full(1);
+        send_full(2);
       end
       begin
         wait_started(1);
         write_config(1);
+        wait_started(2);
+        write_config(2);
       end
     join
-    wait_records(2, 2 * TILE_LIMIT);
+    wait_records(3, 2 * TILE_LIMIT);
 
     // Check blank_edge: b unchanged from its lane value
     check_finite(0);
@@ -1934,7 +1938,13 @@ module rcf_tb;
     beat0 = rec_beat0[1];
     if (fp32_to_real(beat0[63:32]) != table_step(config_mem[9 + 1]))
       fail($sformatf("flat_ref s is %h, start %h", beat0[63:32], config_mem[9 + 1]));
-    check_counts(2, 0);
+
+    // Check unsharp: s held on its table step by the NaN floor
+    check_flag(2, FLAG_PIVOT_S, "pivot s");
+    beat0 = rec_beat0[2];
+    if (fp32_to_real(beat0[63:32]) != table_step(config_mem[2 * 9 + 1]))
+      fail($sformatf("unsharp s is %h, start %h", beat0[63:32], config_mem[2 * 9 + 1]));
+    check_counts(3, 0);
   endtask
 
   task automatic run_width();
