@@ -34,7 +34,8 @@ changes to the architecture or the RTL add rows here.
      - Damping ``N_ii * (1 + lambda) + eps_i`` with programmable floors. A
        pivot that is NaN, not positive or at or below its floor gives a zero
        step and a flag. Conversions saturate and map NaN to zero.
-     - bench ``+test=singular`` (cases ``blank_edge``, ``flat_ref``)
+     - bench ``+test=singular`` (cases ``blank_edge``, ``flat_ref``,
+       ``unsharp``)
    * - R2
      - The lanes use the kernel of ``round(s)`` while ``ds`` was added to
        ``s``. With ``s0`` = 10.0 and a best width of 10.4 the width goes

@@ -113,8 +113,9 @@ and then set ``TABLE_CTRL`` bit 0. Before comparing, put your own tile count
 into bits 47:32 of beat 1. Note that ``iterations.memh`` packs the parameters
 in the opposite order to record beat 0. ``table.memh`` holds only the rows
 that the fit reads, and for ``config_a`` and ``config_b`` the rows of both.
-Every case takes its rows from the same table, so rows left in the macros by
-an earlier case never change a later result.
+Every case but ``unsharp`` takes its rows from the same table, and
+``unsharp`` replaces only step 200, which no other case reads, so rows left
+in the macros by an earlier case never change a later result.
 
 Test cases
 ----------
@@ -174,6 +175,7 @@ case                b          s         g         o         residual     flags
 ``seed_round``      8.36e-6    99.9787   32.4840   2.04066   74600.1      sat
 ``huge_damping``    0          100       1         1.36e-32  2.92597e8    pivot s
 ``inf_damping``     0          100       1         0         2.92597e8
+``unsharp``         0.101198   200       1.19579   6.26502   57484.3      pivot s
 ==================  =========  ========  ========  ========  ===========  ==================
 
 Three more cases hold the solver's arithmetic to the model where the bench
@@ -184,6 +186,14 @@ depends on the lowest bit of its seed interpolation. ``huge_damping`` sets
 of FP32, with a NaN ``s`` floor. ``inf_damping`` sets ``LAMBDA`` to
 infinity, which must leave the start values unchanged. The generator
 (``tests/cases/make_cases.py``) writes all three.
+
+``unsharp`` holds the lanes' products with a negative kernel tap, which the
+blur rows of the table never have. It replaces table step 200, which no
+other case reads, with half the blur of that step taken from a unit
+impulse, so every side tap of ``K`` is negative and the taps sum to 0.5. A
+NaN ``s`` floor keeps all four sweeps on that row. Its tile is a layout
+captured through the same row, and the fit ends near ``b`` 0.10, ``g`` 1.20
+and ``o`` 6.3.
 
 In ``width_beyond`` the width alternates. An iteration at step 255 fits
 ``s`` near 309, the next one clamps it to 255.0 with a zero step, and the

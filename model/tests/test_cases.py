@@ -11,7 +11,7 @@ import rcf_model
 
 CASES = Path(__file__).resolve().parents[2] / 'tests' / 'cases'
 NAMES = ('virus', 'random1', 'random2', 'random3', 'blank_edge', 'flat_ref', 'width_between',
-         'width_beyond', 'gain_beyond', 'nan_start', 'config_a', 'config_b')
+         'width_beyond', 'gain_beyond', 'nan_start', 'config_a', 'config_b', 'unsharp')
 
 
 @pytest.mark.parametrize('name', NAMES)
