@@ -415,13 +415,15 @@ checks-begin:
 # Whole sign-off outside CI: every level to GDS, the sign-off command on the
 # partition and then the top, and the project's own checks; then the static
 # drop ECO of both levels from the drop maps of those runs, the command on
-# the ECO's partition and top, and the own checks again on the ECO's layouts.
-# The ECO's layouts are the final ones.
+# the ECO's partition and top, and the own checks again on the ECO's layouts;
+# then the top's metal-only ECO on that top, the command on it and the own
+# checks on it. The partition's ECO layout and the metal-only ECO's top are
+# the final layouts, and the static drop ECO's top an intermediate one.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv. SIGNOFF_FINAL_ARGS goes to
-# the ECO levels alone, for example --release.
+# the final levels alone, for example --release.
 SIGNOFF_ARGS ?=
 SIGNOFF_FINAL_ARGS ?= $(SIGNOFF_ARGS)
-FINAL_LEVELS := rcf_fit_eco rcf_top_eco
+FINAL_LEVELS := rcf_fit_eco rcf_top_metal_eco
 
 .PHONY: signoff signoff-frozen signoff-final
 signoff: checks-begin
@@ -441,10 +443,15 @@ signoff-frozen:
 signoff-final:
 	-@$(MAKE) --no-print-directory ir-eco-own-checks
 	-@$(MAKE) --no-print-directory signoff-run-rcf_fit_eco SIGNOFF_ARGS="$(SIGNOFF_FINAL_ARGS)"
-	-@$(MAKE) --no-print-directory signoff-run-rcf_top_eco SIGNOFF_ARGS="$(SIGNOFF_FINAL_ARGS)"
+	-@$(MAKE) --no-print-directory signoff-open-rcf_top_eco
 	-@$(MAKE) --no-print-directory ir-eco-equivalence
 	-@$(MAKE) --no-print-directory ir-eco-scan-flush
 	-@$(MAKE) --no-print-directory flat-ir-eco
+	-@$(MAKE) --no-print-directory metal-eco-own-checks
+	-@$(MAKE) --no-print-directory signoff-run-rcf_top_metal_eco SIGNOFF_ARGS="$(SIGNOFF_FINAL_ARGS)"
+	-@$(MAKE) --no-print-directory metal-eco-equivalence
+	-@$(MAKE) --no-print-directory metal-eco-scan-flush
+	-@$(MAKE) --no-print-directory flat-ir-metal-eco
 
 # Only SIGNOFF PASS passes here. An open item exits 0 from the command.
 signoff-run-%:
@@ -452,6 +459,15 @@ signoff-run-%:
 	@$(RUN_CHECK) signoff-$* sh -c '$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; status=$$?; cat $(SIGNOFF_OUT)/$*.log; \
 	  [ $$status -eq 0 ] && grep -q "^SIGNOFF PASS" $(SIGNOFF_OUT)/$*.log'
+
+# An intermediate level passes here with SIGNOFF PASS, or with SIGNOFF OPEN
+# where every failed item stands in signoff/pending. It is not signed off
+# then; the level built on it is.
+signoff-open-%:
+	@mkdir -p $(SIGNOFF_OUT)
+	@$(RUN_CHECK) signoff-$* sh -c '$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  --out $(SIGNOFF_OUT)/$* > $(SIGNOFF_OUT)/$*.log 2>&1; status=$$?; cat $(SIGNOFF_OUT)/$*.log; \
+	  [ $$status -eq 0 ] && grep -q "^SIGNOFF \(PASS\|OPEN\)" $(SIGNOFF_OUT)/$*.log'
 
 
 # The flow to GDS at both levels, with flat timing, as one check
@@ -598,3 +614,4 @@ unit-tests:
 	@$(RUN_CHECK) unit-solver python3 $(ROOT)/tests/unit/solver/run.py --build $(BUILD)/unit/solver
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/flow/ir_eco.mk
+include $(ROOT)/flow/metal_eco.mk

@@ -717,6 +717,31 @@ checkout (runs/013_release.rst) rebuilt the frozen layouts with the check
 lines and figures of the freeze's own sign-off runs, ran the ECO and judged
 the ECO levels with ``--release``.
 
+Metal-only ECO
+--------------
+
+The top's worst sign-off drop lies on the partitions' load nodes, and part
+of it in the V6 arrays between the partitions' M6 power pins and the top's
+M7 straps over them. The power grid built those arrays with two columns of
+cuts across the 0.544 um strap (cut pitch 0.34 um), where seven fit at the
+deck's 45 nm cut spacing. A second, metal-only ECO on the static drop ECO's
+top (``make metal-eco``, ``eco/README.rst``) replaces every such array of
+the top by the full one. Each new array keeps the metal of the old one on M6
+and M7, so no cell, no wire of a signal and no other layer changes. M7 over
+the partitions is already at the layer's widest strap (0.544 um) and
+carries no signal, and the M8 and M9 straps stand at the deck's largest
+width (2 um) with 1.125 um gaps, where a new strap would need 1 um on both
+sides, so neither layer can take more metal without moving a bump.
+
+The ECO has its own sign-off configuration,
+``signoff/rcf_top_metal_eco.toml``, with the same locked limits, a
+``[frozen]`` table that starts from the static drop ECO's top and keeps
+every cell in its place and every layer but V6, and three goals: no cell
+added, removed or resized, and the worse rail's drop at 1.46% or less,
+below both rails' figures of release 1.0's final top (1.470% VDD and 1.461%
+VSS). Its layout is the final top, and the static drop ECO's top becomes an
+intermediate layout.
+
 Control details
 ---------------
 

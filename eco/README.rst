@@ -153,6 +153,63 @@ partition's run. A run with ``--only`` that leaves out the partition's own
 whole run loads the partitions at no power, so compare the top's figures
 only between whole runs.
 
+Metal-only ECO
+--------------
+
+The top's sign-off drop lies on the partitions' load nodes, which the static
+drop ECO's windows over the top's own cells do not reach. A second ECO on the
+static drop ECO's top, ``build/rcf_top/ir_eco.odb``, lowers it with metal
+alone. It runs after the static drop ECO and leaves that stage and the
+frozen flow as they are::
+
+    make metal-eco-survey
+    make metal-eco
+
+``grid_survey.tcl`` reads the supply grid over each partition: the share of
+M6 to M9 that each rail's straps and the top's signal wires take, the gaps
+between the M8 and M9 straps and whether a new strap fits in them (it needs
+the deck's 1 um spacing from the long edge of a wide strap on both sides),
+and every supply via array with its cut count. It writes
+``reports/ir_eco_grid_survey.rpt`` and, once the ECO stands,
+``reports/metal_eco_grid_survey.rpt``.
+
+``metal_eco.tcl`` replaces every supply via array of the cut layers in
+``METAL_ECO_CUT_LAYERS`` (V6) whose crossing holds more cuts by the full
+array: the via's own cut size, cuts ``METAL_ECO_CUT_SPACE`` apart (the
+deck's 45 nm, rounded up to the arrays' grid) and at least
+``METAL_ECO_ENCLOSURE`` inside either metal. The new array's metal on both
+layers is exactly the old one's, so no other layer changes. A signal net
+with a cut of the same layer within the cut spacing of a new cut would be
+routed again. The stage then extracts the layout, times it at the slow and
+fast corners in every mode, and stops if any cell was added, removed,
+resized or moved. ``metal_shift.tcl`` times the paths between the clk and
+hclk trees with the shift constraints, as the static drop ECO does, and
+stops on a negative hold slack, since the ECO may not add a cell to repair
+it.
+
+=================================  ==========================================
+file in ``build/rcf_top/``         contents
+=================================  ==========================================
+``metal_eco.odb``, ``.def``,       the layout after the ECO
+``.v``, ``.spef``
+``rcf_top_metal_eco.gds``          the merged GDS, with the partition's ECO
+                                   GDS
+``reports/metal_eco_*.rpt``        timing, route and change reports, the
+                                   shift-mode slack and the survey
+=================================  ==========================================
+
+Its sign-off configuration, ``signoff/rcf_top_metal_eco.toml``, takes the
+partition's ECO views and run as its macro. Its ``[frozen]`` table starts
+from the static drop ECO's top and keeps the logic, ports, pins and their
+order, outline, placement, clock tree and base layers, and every layer but
+V6. Its goals are no cell added, removed or resized, and the worse rail's
+drop below that of release 1.0's final top. ``make signoff`` runs it after
+the static drop ECO's levels, with the own checks on its layout
+(``metal-eco-own-checks``, ``metal-eco-equivalence``,
+``metal-eco-scan-flush``) and the flat drop of the die
+(``flat-ir-metal-eco``), whose figures may not rise above the static drop
+ECO's. Its layout is the final top.
+
 RTL and bench changes
 ---------------------
 
@@ -176,6 +233,9 @@ file                  contents
 ``rcf_fit.tcl``       the partition's ECO settings
 ``rcf_top.tcl``       the top's ECO settings
 ``shift_hold.tcl``    the top's shift-mode hold after the ECO
+``grid_survey.tcl``   the supply grid over the partitions
+``metal_eco.tcl``     the metal-only ECO of the top's supply vias
+``metal_shift.tcl``   the top's shift-mode hold after the metal-only ECO
 ====================  ========================================================
 
-The make rules are in ``flow/ir_eco.mk``.
+The make rules are in ``flow/ir_eco.mk`` and ``flow/metal_eco.mk``.

@@ -143,9 +143,10 @@ def check(args):
             print(f"flat_ir: {verdict} {rail} {label} drop {value:.2f}% ({millivolts:.1f} mV, "
                   f"at most {limit}%) at {where}")
             if before is not None:
-                # The later layout must come out below the earlier one
+                # The later layout must come out below the earlier one, or
+                # with --not-above at most equal to it
                 old, old_where = before[label]
-                verdict = "PASS" if value < old else "FAIL"
+                verdict = "PASS" if value < old or (args.not_above and value <= old) else "FAIL"
                 failures += verdict == "FAIL"
                 print(f"flat_ir: {verdict} {rail} {label} drop {value:.3f}% against {old:.3f}% before "
                       f"(at {old_where}), {value - old:+.3f} points")
@@ -171,6 +172,8 @@ def main():
     judge.add_argument("--before", type=Path, nargs=2, metavar=("FLAT", "BLOCK"),
                        help="the earlier layout's flat and partition voltage folders; each figure "
                             "must then come out below its earlier value")
+    judge.add_argument("--not-above", action="store_true",
+                       help="with --before, a figure equal to its earlier value passes too")
     copy = commands.add_parser("bumps", help="compare or copy the floorplan's bump points")
     copy.add_argument("config", type=Path, help="sign-off configuration with [power] sources")
     copy.add_argument("floorplan", type=Path, help="bump points that the top floorplan wrote")
