@@ -153,6 +153,9 @@ case               tile                         start values                what
                                                 ``g`` = 1.5, ``o`` = -16,   the first sweep
                                                 ``LAMBDA`` = 0.125,
                                                 floors 2^-6
+``unsharp``        layout through step 200's    ``b`` = 0.05, ``s`` = 200,  negative ``K`` taps, ``s``
+                   row below, b 0.1, s 200,     ``o`` = 2, ``s`` floor NaN  unchanged, pivot flag
+                   g 1.2, o 6                                               ``s``
 =================  ===========================  ==========================  ===========================
 
 ``L`` is the largest lane gain, 131071 / 4096. The model gives these records:
