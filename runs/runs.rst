@@ -290,6 +290,17 @@ overflow and the detailed router's DRC count. Area is the die.
      - 0
      - 138,150
      - :doc:`013_release`
+   * - 14
+     - 46f30f1
+     - rcf_top metal ECO
+     - metal-only ECO (flow's timer; no sign-off run)
+     - +10.0
+     - 0
+     - +10.5 (fast)
+     - 0
+     - 0
+     - 138,150
+     - :doc:`014_metal_eco`
 
 The commit is the one whose files the run used.
 

@@ -38,6 +38,20 @@ the static drop ECO and judged every level:
 - The database freeze is commit 79fe749 (the specification, Database freeze
   and static drop ECO); `make` at 4c566ac rebuilds the same layouts, whose
   check lines, figures and pictures equal those of runs 11 and 12.
+- Since release 1.0: a metal-only ECO of the top (`make metal-eco`, run 14,
+  `runs/014_metal_eco.rst`) fills the V6 arrays under the top's M7 at every
+  M6 supply crossing, 10 to 35 cuts over the partitions' pins, where the
+  command's worst points lie. It changes no cell, no signal wire and no
+  other layer, and timing is unchanged. Its configuration,
+  `signoff/rcf_top_metal_eco.toml`, passes `frozen` alone, but its whole
+  run has **not** run yet, so the new top is **not signed off** and release
+  1.1 has not been made. Until it is, the final top is release 1.0's.
+- The design's own bench now fits a tile through a table row with negative
+  kernel taps (case `unsharp`), which catches a partition mutant that had
+  survived (partition "all" draw 29 of 30). The lane clock gate check that
+  catches top mutant 28 cannot enter the design's own bench, since the
+  command's `design` check fails a bench that binds inside the design
+  (run 14).
 
 The kit has no GDS for its SRAM macros, so the merged GDS holds them as
 outlines with pin labels. The tools are named in `tools/README.rst`.
@@ -77,6 +91,12 @@ ones.
 | coverage, lines / branches | 90% | 99.6% / 99.4% | 99.6% / 99.4% | 95.6% / 90.9% | 95.6% / 90.9% | sign-off `coverage` |
 | mutants caught, all / control | 85% / 70% | 93.3% / 85% | 93.3% / 85% | 93.3% / 75% (90.0% / 75% by the design's own bench alone) | 90.0% / 75% (release: the design's own bench alone) | sign-off `mutants` |
 
+The table gives release 1.0. After it, the bench's new case raised the
+partition's "all" draw to 29 of 30 (96.7%, run 14; the other counts are
+unchanged), and the metal-only ECO's top has the same timing, insertion and
+skew as release 1.0's final top (run 14); its drop figures await its whole
+run.
+
 The static drop before and after the ECO, the hot spots and what stands in
 them, the ECO's straps, vias and moved buffers, and the timing after it are
 in `runs/012_ir_eco.rst`; the frozen run is `runs/011_frozen_signoff.rst`,
@@ -113,9 +133,13 @@ static drop of the die (`make flat-ir`, which reads the per-instance power of
 both sign-off runs). It then runs the static drop ECO of both levels from
 those runs' drop maps (`make ir-eco`, see `eco/README.rst`), `signoff run`
 on `rcf_fit_eco` and `rcf_top_eco`, the own checks on the ECO layouts and the
-flat drop after the ECO (`make flat-ir-eco`). Its sign-off checks pass only
+flat drop after the ECO (`make flat-ir-eco`), and last the top's metal-only
+ECO (`make metal-eco`), `signoff run` on `rcf_top_metal_eco` and the own
+checks and flat drop on it (`make flat-ir-metal-eco`). `rcf_top_eco` is then
+an intermediate level, which passes there with `SIGNOFF OPEN` as well. Its sign-off checks pass only
 on `SIGNOFF PASS`; add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`,
-or `SIGNOFF_FINAL_ARGS=--release` for a release run of the ECO levels. The
+or `SIGNOFF_FINAL_ARGS=--release` for a release run of the final levels,
+`rcf_fit_eco` and `rcf_top_metal_eco`. The
 whole command took 262 minutes in run 13 (8 threads for the flow, 4 jobs for
 the sign-off command). The results stand in `runs/`.
 
@@ -126,7 +150,8 @@ drop of every layer, for `scripts/ir_split.py`), `make gds`, `make fit`,
 `make top`, `make pictures`, `make run-pictures` (the layout pictures and
 drop maps of `runs/`), `make handoff` and `make handoff-check` (the hand-off
 views of each level, see `doc/integration.rst`), `make unit-tests`,
-`make flow-summary`, `make ir-eco`, `make flat-ir-eco`,
+`make flow-summary`, `make ir-eco`, `make flat-ir-eco`, `make metal-eco`,
+`make metal-eco-survey`,
 `make run-pictures-eco`. The sign-off configurations take `-D build=PATH`, so a
 scratch build can be judged with `signoff run ... --only ... -D build=PATH`.
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
