@@ -123,7 +123,10 @@ The configuration's ``[frozen]`` check, run alone
 (``signoff run ... --only frozen``), passed 22 of 22 items once M6 and M7
 were left off the kept layers. With them listed it failed
 ``layer/M6`` and ``layer/M7``, because the check counts a via array as a
-shape of its metal layers as well.
+shape of its metal layers as well. ``--only grid,routing,lvs`` on the new
+top passed all three (``grid 7 of 7``, ``routing 6 of 6``, ``lvs 7 of 7``),
+so the new cuts keep the technology LEF's rules and every net in one piece.
+The DRC deck did not run on it.
 
 Flat drop
 ---------
