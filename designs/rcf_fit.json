@@ -52,6 +52,8 @@
       "rtl/top/rcf_solver.sv",
       "rtl/top/rcf_tap.sv",
       "rtl/top/rcf_top.sv",
+      "tb/rcf_tb_mode.sv",
+      "tb/cells/ICGx1_ASAP7_75t_R.sv",
       "tb/cells/AO22x1_ASAP7_75t_R.sv",
       "tb/rcf_stream_check.sv",
       "tb/rcf_tb.sv"

@@ -76,6 +76,8 @@
   "bench": {
     "top": "rcf_tb",
     "files": [
+      "tb/rcf_tb_mode.sv",
+      "tb/cells/ICGx1_ASAP7_75t_R.sv",
       "tb/rcf_stream_check.sv",
       "tb/rcf_tb.sv"
     ],

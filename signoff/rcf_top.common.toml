@@ -129,10 +129,12 @@ reason = "the AHB-Lite slave takes each beat alone, so SEQ is handled as NONSEQ 
 # Bound checks
 # The design's bench must stay at the ports, so the checks bound inside the
 # design (clock-gate cells, register file) run as a second bench with the
-# same runs. Keep its plusargs equal to those of designs/rcf_top.json.
+# same runs. The design's bench checks the clock gates too, in its model of
+# the clock-gate cell (tb/README.rst). Keep its plusargs equal to those of
+# designs/rcf_top.json.
 [[extra_bench]]
 top = "rcf_tb"
-files = ["tb/rcf_stream_check.sv", "tb/rcf_tb.sv", "tb/rcf_bound_checks.sv"]
+files = ["tb/rcf_tb_mode.sv", "tb/cells/ICGx1_ASAP7_75t_R.sv", "tb/rcf_stream_check.sv", "tb/rcf_tb.sv", "tb/rcf_bound_checks.sv"]
 plusargs = [
   "+test=virus",
   "+test=random +seed=1",

@@ -36,6 +36,7 @@ rtl/top/rcf_tap.sv
 rtl/top/rcf_top.sv
 rtl/sim/fakeram7_256x32.v
 rtl/sim/fakeram_256x128.v
+tb/rcf_tb_mode.sv
 tb/cells/AO22x1_ASAP7_75t_R.sv
 tb/cells/ICGx1_ASAP7_75t_R.sv
 tb/rcf_stream_check.sv

@@ -254,6 +254,10 @@ module rcf_tb;
   // X reporting
   bit [8:0]     x_reported;
 
+  // Mode flag for the clock-gate cell model's check
+  always @(checks_on, scan_en, test_mode)
+    rcf_tb_mode::functional = checks_on && scan_en === 1'b0 && test_mode === 1'b0;
+
   // Reporting
 
   task automatic fail(input string message);
@@ -2082,6 +2086,9 @@ module rcf_tb;
   task automatic finish_bench();
     int total;
     repeat (20) @(posedge clk);
+    if (rcf_tb_mode::gate_errors > 0)
+      fail($sformatf("%0d clock gates ran with their enable low in functional mode, first %s",
+                     rcf_tb_mode::gate_errors, rcf_tb_mode::first_gate_error));
     if (exp_head != exp_tail)
       fail($sformatf("%0d expected records never arrived", exp_tail - exp_head));
     total = error_count + ingest_violations + result_violations;
