@@ -1,12 +1,12 @@
 # Hand-off views of both levels
 
 # Final databases
-# Each level's views are written from its database alone: the static drop
-# ECO's layouts, which the top builds on the partition's ECO views. Set
-# HANDOFF_UPDATE_DB empty to take the databases as they stand, without
-# bringing the flow up to date first.
+# Each level's views are written from its database alone: the partition's
+# static drop ECO layout and the top's metal-only ECO layout, which builds on
+# the partition's ECO views. Set HANDOFF_UPDATE_DB empty to take the
+# databases as they stand, without bringing the flow up to date first.
 HANDOFF_FIT_DB    ?= $(FIT)/ir_eco.odb
-HANDOFF_TOP_DB    ?= $(TOP)/ir_eco.odb
+HANDOFF_TOP_DB    ?= $(TOP)/metal_eco.odb
 HANDOFF_UPDATE_DB ?= yes
 handoff_db         = $(if $(HANDOFF_UPDATE_DB),$(1))
 

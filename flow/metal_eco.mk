@@ -122,3 +122,20 @@ flat-ir-metal-eco:
 	  grep "^flat_ir:" $(METAL_ECO_FLAT_IR_DIR)/flat_ir.log && \
 	  python3 $(ROOT)/scripts/flat_ir.py check $(METAL_ECO_FLAT_IR_DIR) $(SIGNOFF_OUT)/rcf_fit_eco/ir \
 	    --before $(IR_ECO_FLAT_IR_DIR) $(SIGNOFF_OUT)/rcf_fit_eco/ir --not-above'
+
+# Drop maps of the final top per rail: the sign-off command's model of the
+# top, from the metal-only ECO level's whole run, and the flat die. Each
+# map's scale spans its level's limit; point the folders elsewhere to draw
+# another run's maps.
+RUN_PICTURE_TOP_METAL_ECO_IR  ?= $(SIGNOFF_OUT)/rcf_top_metal_eco/ir
+RUN_PICTURE_FLAT_METAL_ECO_IR ?= $(METAL_ECO_FLAT_IR_DIR)
+
+.PHONY: run-pictures-metal-eco
+run-pictures-metal-eco:
+	@for rail in VDD VSS; do \
+	  lower=$$(echo $$rail | tr A-Z a-z); \
+	  python3 $(ROOT)/scripts/ir_map.py $(RUN_PICTURE_TOP_METAL_ECO_IR)/$$rail.voltage.csv $$rail \
+	    $(RUN_PICTURES)/rcf_top_ir_metal_eco_$$lower.png --limit 1.6 --bin 2 --scale 2 || exit 1; \
+	  python3 $(ROOT)/scripts/ir_map.py $(RUN_PICTURE_FLAT_METAL_ECO_IR)/$$rail.voltage.csv $$rail \
+	    $(RUN_PICTURES)/die_flat_ir_metal_eco_$$lower.png --limit 2.4 --bin 2 --scale 2 || exit 1; \
+	done
