@@ -21,7 +21,8 @@ mkdir -p "$work" || fail "cannot create $work"
 list=$work/xcheck_files.f
 : > "$list" || fail "cannot write $list"
 for pattern in rtl/common/*.sv rtl/fit/*.sv rtl/top/*.sv rtl/sim/*.v \
-               tb/cells/AO22x1_ASAP7_75t_R.sv tb/cells/ICGx1_ASAP7_75t_R.sv tests/xcheck/xcheck_tb.sv; do
+               tb/rcf_tb_mode.sv tb/cells/AO22x1_ASAP7_75t_R.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
+               tests/xcheck/xcheck_tb.sv; do
   found=0
   for file in "$root"/$pattern; do
     if [ -f "$file" ]; then

@@ -29,6 +29,7 @@ SOURCES = [
     'rtl/fit/rcf_window.sv',
     'rtl/fit/rcf_sweep_ctrl.sv',
     'rtl/fit/rcf_fit.sv',
+    'tb/rcf_tb_mode.sv',
     'tb/cells/ICGx1_ASAP7_75t_R.sv',
     'tests/unit/fit/rcf_write_port_check.sv',
     'tests/unit/fit/tb_rcf_fit.sv',
