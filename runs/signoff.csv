@@ -61,3 +61,19 @@ rcf_top_eco,setup_slack_ns,0.013618
 rcf_top_eco,synth_cells,28008
 rcf_top_eco,timed_endpoints,46882
 rcf_top_eco,wire_length_um,450839
+rcf_top_metal_eco,bench_iteration_cycles,2255
+rcf_top_metal_eco,bench_load_cycles,3135
+rcf_top_metal_eco,bench_tile_cycles,12168
+rcf_top_metal_eco,cell_area_um2,5591.08
+rcf_top_metal_eco,core_area_um2,136516
+rcf_top_metal_eco,die_area_um2,138150
+rcf_top_metal_eco,excepted_endpoints,6994
+rcf_top_metal_eco,exceptions,23
+rcf_top_metal_eco,hold_slack_ns,0.010526
+rcf_top_metal_eco,max_delays_ns,12.7407
+rcf_top_metal_eco,period_ns,0.7407
+rcf_top_metal_eco,power_mw,317.257
+rcf_top_metal_eco,setup_slack_ns,0.013618
+rcf_top_metal_eco,synth_cells,28008
+rcf_top_metal_eco,timed_endpoints,46882
+rcf_top_metal_eco,wire_length_um,450839
