@@ -338,55 +338,73 @@ each cell at the power of its level's sign-off run and feeds the die at the
 bump points above. It gives the die's drop and the top's share of it, which
 is the flat drop less the same cell's drop in the partition's own run.
 
-The delivered layouts are those of the static drop ECO (eco/README.rst),
-which added straps and vias in the hot windows of the frozen layouts and
-moved two leaf clock buffers at the top. Before is the frozen database
-(run 11, runs/011_frozen_signoff.rst), after the ECO (run 12,
-runs/012_ir_eco.rst):
+The delivered layouts are the partition's static drop ECO and the top's
+metal-only ECO on the top's static drop ECO (eco/README.rst). The static
+drop ECO added straps and vias in the hot windows of the frozen layouts and
+moved two leaf clock buffers at the top. The metal-only ECO then filled
+every V6 supply array under the top's M7: over the partitions' M6 power
+pins 25,920 arrays went from 10 to 35 cuts, over the top's own M6 straps
+1,460 arrays from 6 to 15 cuts, at the deck's cut spacing on the arrays'
+grid. It kept every M6 and M7 shape, added no cell and moved no signal
+wire, so timing, extracted wires and the abstract's pins are those of the
+static drop ECO's top (runs/014_metal_eco.rst). Figures at virus power,
+frozen layouts (run 11), static drop ECO (runs 12 and 13), metal-only ECO
+(run 15, runs/015_release_1_1.rst):
 
 =====================================  ===============  ===============  =====  ==========================
 figure, at virus power                 VDD              VSS              limit  analysis
 =====================================  ===============  ===============  =====  ==========================
-partition's own drop, before           0.464%           0.585%           0.8%   sign-off ``ir``, rcf_fit
-partition's own drop, after            0.442%           0.518%           0.8%   sign-off ``ir``, rcf_fit_eco
-top's drop, before                     1.469%           1.461%           1.6%   sign-off ``ir``, rcf_top
-top's drop, after                      1.470%           1.461%           1.6%   sign-off ``ir``, rcf_top_eco
-die, flat, before                      0.929%           0.972%           2.4%   ``make flat-ir``
-die, flat, after                       0.889%           0.905%           2.4%   ``make flat-ir-eco``
-top's share of the flat drop, before   0.908%           0.878%           1.6%   ``make flat-ir``
-top's share of the flat drop, after    0.667%           0.675%           1.6%   ``make flat-ir-eco``
+partition's own drop, frozen           0.464%           0.585%           0.8%   sign-off ``ir``, rcf_fit
+partition's own drop, final            0.442%           0.518%           0.8%   sign-off ``ir``, rcf_fit_eco
+top's drop, frozen                     1.469%           1.461%           1.6%   sign-off ``ir``, rcf_top
+top's drop, static drop ECO            1.470%           1.461%           1.6%   sign-off ``ir``, rcf_top_eco
+top's drop, final                      1.390%           1.379%           1.6%   sign-off ``ir``, rcf_top_metal_eco
+die, flat, frozen                      0.929%           0.972%           2.4%   ``make flat-ir``
+die, flat, static drop ECO             0.889%           0.905%           2.4%   ``make flat-ir-eco``
+die, flat, final                       0.883%           0.900%           2.4%   ``make flat-ir-metal-eco``
+top's share of the flat drop, frozen   0.908%           0.878%           1.6%   ``make flat-ir``
+top's share, static drop ECO           0.667%           0.675%           1.6%   ``make flat-ir-eco``
+top's share, final                     0.652%           0.666%           1.6%   ``make flat-ir-metal-eco``
 =====================================  ===============  ===============  =====  ==========================
 
 The sign-off command loads each partition at one node per M6 pin strap, and
 the top's worst points are such nodes (``u_fit2`` on VDD, ``u_fit1`` on
-VSS). Their drop lies in M8 and M9 between the bumps and the node, which the
-ECO did not change, so the top's sign-off figure did not move; the flat
-analysis is the die-level figure, and the ECO lowered it on both rails.
+VSS). Their drop lies mostly in M8 and M9 between the bumps and the node
+(about 8.3 mV of 10.3 mV, run 14) and in the V6 array under the node, which
+the static drop ECO did not change; the metal-only ECO's full arrays took
+0.54 mV off the VDD node and 0.57 mV off the VSS node. M8 and M9 are at the
+deck's widest strap with gaps too narrow for another, and M9 carries the
+bumps, so the rest of the top's drop stays with the bump plan. If you add
+a supply connection over a partition, keep the V6 arrays full: their cuts
+sit on the arrays' own grid at 0.048 um spacing.
 
-``make run-pictures`` and ``make run-pictures-eco`` draw the maps. Each
-map's scale spans its level's limit.
+``make run-pictures``, ``make run-pictures-eco`` and ``make
+run-pictures-metal-eco`` draw the maps. Each map's scale spans its level's
+limit.
 
-===========================  ================================  ================================
-map                          before (run 11)                   after (run 12)
-===========================  ================================  ================================
-partition, own drop          ``runs/rcf_fit_ir_vdd.png``,      ``runs/rcf_fit_ir_eco_vdd.png``,
-                             ``runs/rcf_fit_ir_vss.png``       ``runs/rcf_fit_ir_eco_vss.png``
-top, sign-off model          ``runs/rcf_top_ir_vdd.png``,      ``runs/rcf_top_ir_eco_vdd.png``,
-                             ``runs/rcf_top_ir_vss.png``       ``runs/rcf_top_ir_eco_vss.png``
-die, flat                    ``runs/die_flat_ir_vdd.png``,     ``runs/die_flat_ir_eco_vdd.png``,
-                             ``runs/die_flat_ir_vss.png``      ``runs/die_flat_ir_eco_vss.png``
-===========================  ================================  ================================
+===================  =============================  =================================  =======================================
+map                  frozen (run 11)                static drop ECO (run 12)           final (run 15)
+===================  =============================  =================================  =======================================
+partition, own drop  ``runs/rcf_fit_ir_vdd.png``,   ``runs/rcf_fit_ir_eco_vdd.png``,   (the static drop ECO's)
+                     ``runs/rcf_fit_ir_vss.png``    ``runs/rcf_fit_ir_eco_vss.png``
+top, sign-off model  ``runs/rcf_top_ir_vdd.png``,   ``runs/rcf_top_ir_eco_vdd.png``,   ``runs/rcf_top_ir_metal_eco_vdd.png``,
+                     ``runs/rcf_top_ir_vss.png``    ``runs/rcf_top_ir_eco_vss.png``    ``runs/rcf_top_ir_metal_eco_vss.png``
+die, flat            ``runs/die_flat_ir_vdd.png``,  ``runs/die_flat_ir_eco_vdd.png``,  ``runs/die_flat_ir_metal_eco_vdd.png``,
+                     ``runs/die_flat_ir_vss.png``   ``runs/die_flat_ir_eco_vss.png``   ``runs/die_flat_ir_metal_eco_vss.png``
+===================  =============================  =================================  =======================================
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels to ``build/handoff/rcf_fit/``
 and ``build/handoff/rcf_top/``. They are generated from each level's final
-database, the static drop ECO's (``build/rcf_fit/ir_eco.odb`` and
-``build/rcf_top/ir_eco.odb``), are not committed, and you rebuild them from
-the repository with the same command. It needs the frozen levels' whole
-sign-off runs first, since the ECO takes its hot windows from their drop
-maps (``make signoff`` runs them in order).
+database, the partition's static drop ECO (``build/rcf_fit/ir_eco.odb``) and
+the top's metal-only ECO (``build/rcf_top/metal_eco.odb``), are not
+committed, and you rebuild them from the repository with the same command.
+It needs the frozen levels' whole sign-off runs first, since the static drop
+ECO takes its hot windows from their drop maps (``make signoff`` runs them
+in order). The top's GDS and DEF therefore hold the metal-only ECO's full V6
+arrays (`Power and static drop`_).
 The top's views are written on the partition's own views, and its netlist
 and parasitics instantiate ``rcf_fit`` four times, so read both levels'
 views together.
@@ -440,6 +458,6 @@ you take the block.
   was extracted.
 * The sign-off command's drop model of the top loads each partition at one
   node per M6 pin. The flat analysis (``make flat-ir``, ``make
-  flat-ir-eco``) is the die-level figure, and the ECO's gain at the top is
-  measured there alone (``signoff/pending``).
+  flat-ir-eco``, ``make flat-ir-metal-eco``) is the die-level figure, which
+  gives every instance its own power.
 * The partition's setup margin at sign-off is +0.1 ps after the ECO.

@@ -736,11 +736,17 @@ sides, so neither layer can take more metal without moving a bump.
 The ECO has its own sign-off configuration,
 ``signoff/rcf_top_metal_eco.toml``, with the same locked limits, a
 ``[frozen]`` table that starts from the static drop ECO's top and keeps
-every cell in its place and every layer but V6, and three goals: no cell
-added, removed or resized, and the worse rail's drop at 1.46% or less,
-below both rails' figures of release 1.0's final top (1.470% VDD and 1.461%
-VSS). Its layout is the final top, and the static drop ECO's top becomes an
-intermediate layout.
+every cell in its place and every layer but M6, V6 and M7 (the check
+counts a via array as a shape of its metal layers; the ECO keeps their
+metal, runs/014_metal_eco.rst), and three goals: no cell added, removed
+or resized, and the worse rail's drop at 1.46% or less, below both rails'
+figures of release 1.0's final top (1.470% VDD and 1.461% VSS). Its layout
+is the final top, and the static drop ECO's top becomes an intermediate
+layout.
+
+Release 1.1 (runs/015_release_1_1.rst) signs off the partition's static
+drop ECO and the metal-only ECO's top with ``--release``; the top's drop is
+1.390% on VDD and 1.379% on VSS.
 
 Control details
 ---------------

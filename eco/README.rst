@@ -202,13 +202,15 @@ Its sign-off configuration, ``signoff/rcf_top_metal_eco.toml``, takes the
 partition's ECO views and run as its macro. Its ``[frozen]`` table starts
 from the static drop ECO's top and keeps the logic, ports, pins and their
 order, outline, placement, clock tree and base layers, and every layer but
-V6. Its goals are no cell added, removed or resized, and the worse rail's
+M6, V6 and M7 (the check counts a via array as a shape of its metal
+layers, and the ECO keeps their metal). Its goals are no cell added, removed or resized, and the worse rail's
 drop below that of release 1.0's final top. ``make signoff`` runs it after
 the static drop ECO's levels, with the own checks on its layout
 (``metal-eco-own-checks``, ``metal-eco-equivalence``,
 ``metal-eco-scan-flush``) and the flat drop of the die
 (``flat-ir-metal-eco``), whose figures may not rise above the static drop
-ECO's. Its layout is the final top.
+ECO's. Its layout is the final top. Release 1.1 signed it off with
+``--release`` at 1.390% VDD and 1.379% VSS (runs/015_release_1_1.rst).
 
 RTL and bench changes
 ---------------------

@@ -301,6 +301,28 @@ overflow and the detailed router's DRC count. Area is the die.
      - 0
      - 138,150
      - :doc:`014_metal_eco`
+   * - 15
+     - ef1ba0d
+     - rcf_fit ECO
+     - sign-off, ``--release``
+     - +0.1
+     - 0
+     - +9.5 (fast)
+     - 0
+     - 0
+     - 25,579
+     - :doc:`015_release_1_1`
+   * - 15
+     - 198d524
+     - rcf_top metal ECO
+     - sign-off, ``--release``
+     - +13.6
+     - 0
+     - +10.5 (fast)
+     - 0
+     - 0
+     - 138,150
+     - :doc:`015_release_1_1`
 
 The commit is the one whose files the run used.
 
@@ -309,7 +331,16 @@ The commit is the one whose files the run used.
 .. [#earlier] Of an earlier history, which was not kept. The same files
    landed as commits df4b84b to 3c7c199, and run 9 repeats the runs on them.
 
-Run 13 is the release run that the README quotes: one ``make signoff``
+Run 15 is release 1.1, which the README quotes for the final levels: the
+``--release`` runs of the partition's static drop ECO and of the top's
+metal-only ECO (run 14), in one build of the committed flow, with the
+design's own bench catching the lane clock-gate mutant. Its
+``015_release_*.txt`` files hold the check lines, and
+``rcf_top_ir_metal_eco_*.png`` and ``die_flat_ir_metal_eco_*.png`` (``make
+run-pictures-metal-eco``) the final top's drop maps. The frozen levels'
+figures in the README stay those of run 13.
+
+Run 13 is the release 1.0 run: one ``make signoff``
 from a clean clone of 4c566ac, which rebuilt the frozen layouts, ran the
 static drop ECO and judged all four configurations, the ECO levels with
 ``--release``. Its check lines and figures equal those of runs 11 and 12:
