@@ -8,99 +8,94 @@ hardened fit partitions (`rcf_fit`, two lanes each) under a top level
 (`rcf_top`) that distributes the tile, holds the kernel table and solves the
 4 x 4 system in FP32.
 
-![rcf_top after the static drop ECO](runs/rcf_top_ir_eco.png)
+![rcf_top after the metal-only ECO](runs/rcf_top_ir_eco.png)
 
-The final top level, after the static drop ECO (run 12 of `runs/runs.rst`):
-the four partitions against the die edges, the spine with the two table
-macros facing their pin channel, and the M7 to M9 power straps. `runs/`
-also holds both levels placed, routed and after the ECO, and the
-static-drop maps of each level before and after the ECO.
+The final top level, after the static drop ECO and the metal-only ECO
+(runs 12 and 14 of `runs/runs.rst`; at this scale the metal-only ECO's
+picture is byte for byte the static drop ECO's, since its new cuts lie
+under unchanged metal): the four partitions against the die edges, the
+spine with the two table macros facing their pin channel, and the M7 to M9
+power straps. `runs/` also holds both levels placed, routed and after the
+ECO, and the static-drop maps of each level before and after the ECOs.
 
-**Status.** Release 1.0 is commit 4c566ac. One `make signoff` from a clean
-clone of it (run 13, `runs/013_release.rst`) rebuilt both levels to GDS, ran
-the static drop ECO and judged every level:
+**Status.** Release 1.1 is commit 249b79c. Its final layouts are the
+partition's static drop ECO (`rcf_fit_eco`, as in release 1.0) and the
+top's metal-only ECO (`rcf_top_metal_eco`, run 14), which fills the V6
+arrays under the top's M7 at every M6 supply crossing, 10 to 35 cuts over
+the partitions' pins, with no cell, signal wire or other layer changed.
+Run 15 (`runs/015_release_1_1.rst`) judged them:
 
-- Signed off: the frozen database at both levels, `SIGNOFF PASS` at
-  `rcf_fit` and at `rcf_top`, and the partition's ECO, `SIGNOFF PASS` at
-  `rcf_fit_eco` with `--release`. Every own check passed before and after
-  the ECO: flat timing, insertion and skew, Vt share, coefficient latency,
-  four-state reset check, scan flush of every chain, equivalence of both
-  levels, and the flat static drop of the die and of the top's share.
-- Open: the top's ECO is **not signed off**. Its `--release` run is
-  `SIGNOFF FAIL` on one item, the goal that its worse rail's drop come out
-  below the frozen figure (1.4697% against at most 1.46%). The command's
-  worst point on each rail at the top is a partition's load node, which no
-  strap of the top reaches; that row of `signoff/pending` is a `tool:` row,
-  and the flat analysis of the die stands in (`make flat-ir-eco`, which
-  passes: every flat figure fell on both rails). All of the top ECO's
-  other checks passed, and it meets every limit of the specification,
-  1.47% / 1.46% against 1.6% among them.
-- The database freeze is commit 79fe749 (the specification, Database freeze
-  and static drop ECO); `make` at 4c566ac rebuilds the same layouts, whose
-  check lines, figures and pictures equal those of runs 11 and 12.
-- Since release 1.0: a metal-only ECO of the top (`make metal-eco`, run 14,
-  `runs/014_metal_eco.rst`) fills the V6 arrays under the top's M7 at every
-  M6 supply crossing, 10 to 35 cuts over the partitions' pins, where the
-  command's worst points lie. It changes no cell, no signal wire and no
-  other layer, and timing is unchanged. Its configuration,
-  `signoff/rcf_top_metal_eco.toml`, passes `frozen` alone, but its whole
-  run has **not** run yet, so the new top is **not signed off** and release
-  1.1 has not been made. Until it is, the final top is release 1.0's.
-- The design's own bench now fits a tile through a table row with negative
-  kernel taps (case `unsharp`), which catches a partition mutant that had
-  survived (partition "all" draw 29 of 30). The lane clock gate check that
-  catches top mutant 28 cannot enter the design's own bench, since the
-  command's `design` check fails a bench that binds inside the design
-  (run 14).
+- Signed off: `SIGNOFF PASS` with `--release` at `rcf_fit_eco` (30 passed)
+  and at `rcf_top_metal_eco` (31 passed). The top's drop is 1.390% on VDD
+  and 1.379% on VSS, below release 1.0's 1.470% / 1.461% and the goal of
+  1.46%, so the last open sign-off item of release 1.0 is closed; the flat
+  drop of the die and the top's share fell on both rails too. The own
+  checks on the final layouts pass: flat timing, insertion and skew, route
+  reports, coefficient latency, scan ports, Vt share, equivalence and scan
+  flush (run 14, on the same netlists), the flat drop (run 15), and the
+  hand-off views read back (`make handoff handoff-check`, run 15).
+- The design's own bench now checks that every gated clock stops while its
+  enable is low in functional mode, and catches top mutant 28 (the lane
+  clock gate's test enable inverted): the top's "all" draw is 28 of 30 by
+  the design's bench alone (93.3%, bar 85%), the partition's 29 of 30.
+- Open: release 1.1's sign-off runs were made in one build folder that
+  `make` had built from the committed files, not as one `make signoff`
+  from a clean checkout, which takes about six hours on this machine. The
+  frozen levels and the intermediate `rcf_top_eco` were not judged again
+  with the new bench; their last whole runs are run 13's.
+  `rcf_top_eco` stays `SIGNOFF OPEN` on its drop goal as an intermediate
+  level (`signoff/pending`). Also listed in run 15: the top's own worst
+  cells in the command's map rose by 0.006 (VDD) and 0.012 (VSS) points
+  after the metal-only ECO, not explained; the partition's setup margin is
+  +0.1 ps; DRC ran on the command's sample of windows only.
+- Release 1.0 is commit 4c566ac (run 13, `runs/013_release.rst`): the same
+  partition, with the static drop ECO's top as the final top.
 
 The kit has no GDS for its SRAM macros, so the merged GDS holds them as
 outlines with pin labels. The tools are named in `tools/README.rst`.
 
 ## Targets and results
 
-Every figure comes from run 13, the release run: `make signoff
-SIGNOFF_ARGS=--record SIGNOFF_FINAL_ARGS=--release` from a clean clone of
-commit 4c566ac. Its figures equal those of runs 11 (the frozen layouts, commit
-519ff9e) and 12 (the ECO, scripts of e74e7e6). The ECO layouts are the final
-ones.
+The frozen levels' figures come from run 13, the release 1.0 run (`make
+signoff SIGNOFF_ARGS=--record SIGNOFF_FINAL_ARGS=--release` from a clean
+clone of commit 4c566ac), whose figures equal those of runs 11 and 12. The
+final levels' figures come from run 15's `--release` runs (commit
+ef1ba0d's configurations and bench, in a build of the committed flow), the
+flat timing of the final top from run 14 on the same build.
 
-| target | limit | rcf_fit frozen (run 13) | rcf_fit ECO (run 13) | rcf_top frozen (run 13) | rcf_top ECO (run 13) | source |
-|---|---|---|---|---|---|---|
-| sign-off run | SIGNOFF PASS | PASS | PASS with `--release` | PASS | FAIL with `--release`: goal on the drop (tool row) | `signoff run`, `runs/013_*.txt` |
-| setup slack, all modes and corners | at least 0 | +0.5 ps | +0.1 ps | +14.8 ps | +13.6 ps | sign-off `slack` |
-| hold slack, all modes and corners | at least 0 | +9.6 ps | +9.5 ps | +10.5 ps | +10.5 ps | sign-off `slack` |
-| flat setup / hold slack, all levels | at least 0 | | | +12.3 / +10.5 ps | +12.3 / +10.5 ps | `scripts/flat_check.py` |
-| router DRC violations, overflow | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | route reports, sign-off `routing` |
-| DRC and LVS | clean | clean | clean | clean | clean | sign-off `drc`, `lvs` |
-| static IR drop per rail, VDD / VSS | 0.8% / 1.6% | 0.464% / 0.585% | 0.442% / 0.518% | 1.469% / 1.461% | 1.470% / 1.461% | sign-off `ir` |
-| ECO: worse rail below the frozen figure | below | | 0.518% < 0.585% | | 1.470%, not below (open) | sign-off `goals` |
-| static drop of the die, flat, VDD / VSS | 2.4% | | | 0.929% / 0.972% | 0.889% / 0.905% | `make flat-ir`, `make flat-ir-eco` |
-| top's share of the flat drop, VDD / VSS | 1.6% | | | 0.908% / 0.878% | 0.667% / 0.675% | `make flat-ir`, `make flat-ir-eco` |
-| power at the virus workload | | 74.95 mW | 74.96 mW | 317.24 mW (die) | 317.26 mW (die) | sign-off `power` |
-| outline | at most 25,800 / 139,000 um2 | 25,579 um2 | 25,579 um2 | 138,150 um2 | 138,150 um2 | sign-off `goals` |
-| cells after synthesis | about 75,000 / 35,000 | 72,396 | 72,396 | 28,008 | 28,008 | synthesis report |
-| utilization at the floorplan | 62% | 62.5% | | n/a | | `scripts/check_floorplan.py` |
-| SLVT share of cells | at most 32% | 0% | 0% | 0.0% overall | 0.0% overall | `scripts/vt_share.py` |
-| table read to every lane register | at most 5 cycles | 5 | 5 | 5 | 5 | `scripts/coef_latency.py` |
-| tile load, workload | at most 3,200 cycles | | | 3,135 | 3,135 | bench, `+test=virus` |
-| iteration, workload | at most 2,300 cycles (exactly 2,255) | | | 2,255 | 2,255 | bench, `+test=virus` |
-| tile, workload | at most 12,400 cycles | | | 12,168 | 12,168 | bench, `+test=virus` |
-| scan chain length | at most 700 flops | 322 | 322 | 436 | 436 | `scripts/check_floorplan.py`, `scripts/scan_flush.py` |
-| clock insertion delay, all levels | at most 650 ps | | | 617.9 ps (slow) | 623.9 ps (slow) | `scripts/flat_check.py` |
-| clock skew, all levels | at most 120 ps | | | 55.7 / 20.7 ps (slow / fast) | 57.4 / 21.9 ps | `scripts/flat_check.py` |
-| coverage, lines / branches | 90% | 99.6% / 99.4% | 99.6% / 99.4% | 95.6% / 90.9% | 95.6% / 90.9% | sign-off `coverage` |
-| mutants caught, all / control | 85% / 70% | 93.3% / 85% | 93.3% / 85% | 93.3% / 75% (90.0% / 75% by the design's own bench alone) | 90.0% / 75% (release: the design's own bench alone) | sign-off `mutants` |
+| target | limit | rcf_fit frozen (run 13) | rcf_fit ECO, final (run 15) | rcf_top frozen (run 13) | rcf_top static drop ECO (run 13) | rcf_top metal-only ECO, final (run 15) | source |
+|---|---|---|---|---|---|---|---|
+| sign-off run | SIGNOFF PASS | PASS | PASS with `--release` | PASS | FAIL with `--release`: goal on the drop (intermediate) | PASS with `--release` | `signoff run`, `runs/013_*.txt`, `runs/015_*.txt` |
+| setup slack, all modes and corners | at least 0 | +0.5 ps | +0.1 ps | +14.8 ps | +13.6 ps | +13.6 ps | sign-off `slack` |
+| hold slack, all modes and corners | at least 0 | +9.6 ps | +9.5 ps | +10.5 ps | +10.5 ps | +10.5 ps | sign-off `slack` |
+| flat setup / hold slack, all levels | at least 0 | | | +12.3 / +10.5 ps | +12.3 / +10.5 ps | +12.3 / +10.5 ps (run 14) | `scripts/flat_check.py` |
+| router DRC violations, overflow | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | route reports, sign-off `routing` |
+| DRC and LVS | clean | clean | clean | clean | clean | clean | sign-off `drc`, `lvs` |
+| static IR drop per rail, VDD / VSS | 0.8% / 1.6% | 0.464% / 0.585% | 0.442% / 0.518% | 1.469% / 1.461% | 1.470% / 1.461% | 1.390% / 1.379% | sign-off `ir` |
+| ECO: worse rail below the level before | below | | 0.518% < 0.585% | | 1.470%, not below | 1.390% < 1.46% | sign-off `goals` |
+| static drop of the die, flat, VDD / VSS | 2.4% | | | 0.929% / 0.972% | 0.889% / 0.905% | 0.883% / 0.900% | `make flat-ir`, `flat-ir-eco`, `flat-ir-metal-eco` |
+| top's share of the flat drop, VDD / VSS | 1.6% | | | 0.908% / 0.878% | 0.667% / 0.675% | 0.652% / 0.666% | `make flat-ir`, `flat-ir-eco`, `flat-ir-metal-eco` |
+| power at the virus workload | | 74.95 mW | 74.96 mW | 317.24 mW (die) | 317.26 mW (die) | 317.26 mW (die) | sign-off `power` |
+| outline | at most 25,800 / 139,000 um2 | 25,579 um2 | 25,579 um2 | 138,150 um2 | 138,150 um2 | 138,150 um2 | sign-off `goals` |
+| cells after synthesis | about 75,000 / 35,000 | 72,396 | 72,396 | 28,008 | 28,008 | 28,008 | synthesis report |
+| utilization at the floorplan | 62% | 62.5% | | n/a | | | `scripts/check_floorplan.py` |
+| SLVT share of cells | at most 32% | 0% | 0% | 0.0% overall | 0.0% overall | 0.0% overall (run 14) | `scripts/vt_share.py` |
+| table read to every lane register | at most 5 cycles | 5 | 5 | 5 | 5 | 5 (run 14) | `scripts/coef_latency.py` |
+| tile load, workload | at most 3,200 cycles | | | 3,135 | 3,135 | 3,135 | bench, `+test=virus` |
+| iteration, workload | at most 2,300 cycles (exactly 2,255) | | | 2,255 | 2,255 | 2,255 | bench, `+test=virus` |
+| tile, workload | at most 12,400 cycles | | | 12,168 | 12,168 | 12,168 | bench, `+test=virus` |
+| scan chain length | at most 700 flops | 322 | 322 | 436 | 436 | 436 | `scripts/check_floorplan.py`, `scripts/scan_flush.py` |
+| clock insertion delay, all levels | at most 650 ps | | | 617.9 ps (slow) | 623.9 ps (slow) | 623.9 ps (slow, run 14) | `scripts/flat_check.py` |
+| clock skew, all levels | at most 120 ps | | | 55.7 / 20.7 ps (slow / fast) | 57.4 / 21.9 ps | 57.4 / 21.9 ps (run 14) | `scripts/flat_check.py` |
+| coverage, lines / branches | 90% | 99.6% / 99.4% | 99.6% / 99.4% | 95.6% / 90.9% | 95.6% / 90.9% | 95.7% / 91.2% | sign-off `coverage` |
+| mutants caught, all / control | 85% / 70% | 93.3% / 85% | 96.7% / 85% | 93.3% / 75% (90.0% / 75% by the design's own bench alone) | 90.0% / 75% (the design's own bench alone) | 93.3% / 75% (the design's own bench alone) | sign-off `mutants` |
 
-The table gives release 1.0. After it, the bench's new case raised the
-partition's "all" draw to 29 of 30 (96.7%, run 14; the other counts are
-unchanged), and the metal-only ECO's top has the same timing, insertion and
-skew as release 1.0's final top (run 14); its drop figures await its whole
-run.
-
-The static drop before and after the ECO, the hot spots and what stands in
-them, the ECO's straps, vias and moved buffers, and the timing after it are
-in `runs/012_ir_eco.rst`; the frozen run is `runs/011_frozen_signoff.rst`,
-and the release run `runs/013_release.rst`.
+The static drop before and after the metal-only ECO, per rail and per
+partition load node, is in `runs/015_release_1_1.rst`; the grid survey and
+the split that chose the change in `runs/014_metal_eco.rst`; the static
+drop ECO in `runs/012_ir_eco.rst`, the frozen run in
+`runs/011_frozen_signoff.rst`, and the release 1.0 run in
+`runs/013_release.rst`.
 
 ## Running the checks
 
@@ -120,9 +115,9 @@ proof of the scan-port false paths, the top's bump points against its
 floorplan, threshold-voltage share, four-state reset check, scan flush of
 both final netlists). The sign-off command's bench and mutation checks of
 each level run beside the flow. It ends with a line `N passed, M failed`;
-logs are in `build/checks/`. From a clean clone it takes 20 to 27 minutes
-(26.4 minutes on commit 4c566ac with an empty HOME, on 5 cores beside the
-release run). The whole sign-off runs are not
+logs are in `build/checks/`. From a clean clone it takes 20 to 33 minutes
+(32.6 minutes and `21 passed, 0 failed` on commit 198d524 with an empty
+HOME, beside a release run of the top). The whole sign-off runs are not
 part of it, since each takes 45 to 75 minutes and up to 36 GB. Run them with
 
     make signoff
@@ -151,8 +146,8 @@ drop of every layer, for `scripts/ir_split.py`), `make gds`, `make fit`,
 drop maps of `runs/`), `make handoff` and `make handoff-check` (the hand-off
 views of each level, see `doc/integration.rst`), `make unit-tests`,
 `make flow-summary`, `make ir-eco`, `make flat-ir-eco`, `make metal-eco`,
-`make metal-eco-survey`,
-`make run-pictures-eco`. The sign-off configurations take `-D build=PATH`, so a
+`make metal-eco-survey`, `make flat-ir-metal-eco`,
+`make run-pictures-eco`, `make run-pictures-metal-eco`. The sign-off configurations take `-D build=PATH`, so a
 scratch build can be judged with `signoff run ... --only ... -D build=PATH`.
 `build/` may be a link to a folder elsewhere; every result is rebuilt from the
 committed files, and a stage reruns only when the content of its inputs
@@ -180,7 +175,7 @@ changes.
 | `tests/` | generated test cases (`tests/cases/`, with their generator), unit tests, the four-state check's bench |
 | `constraints/` | SDC per level and mode (func, shift, bist) and for the flow |
 | `flow/` | the layout scripts, shared and per level |
-| `eco/` | the static drop ECO on the frozen layouts |
+| `eco/` | the static drop ECO on the frozen layouts and the top's metal-only ECO |
 | `tools/` | tool names, options and the synthesis script |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `designs/` | design descriptions read by the sign-off command |
