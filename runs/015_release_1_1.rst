@@ -32,6 +32,7 @@ step                                                           started  minutes 
 ``signoff run`` ``rcf_top_metal_eco --record``                 18:50    57       ``SIGNOFF PASS``, 30 passed, ``record`` N/A: 16 figures written
 ``make flat-ir-metal-eco``                                     19:22    22       PASS, 0 failures
 ``signoff run`` ``rcf_top_metal_eco --release``                19:47    69       ``SIGNOFF PASS rcf_top_metal_eco: 31 passed``
+``make signoff-open-rcf_top_eco`` (intermediate level)         20:57    47       ``SIGNOFF OPEN rcf_top_eco: 30 passed; open: goals``
 =============================================================  =======  =======  ===============================================================
 
 The first ``--release`` run of the new level passed 30 checks and failed
@@ -58,9 +59,11 @@ single command. On this machine the partition's whole run alone took 43
 to 112 minutes and the top's 45 to 69; with the flow, the frozen levels, the
 static drop ECO's two levels and the new level, the command needs about
 six hours, more than a session leaves once the work is done. The frozen
-levels (``rcf_fit``, ``rcf_top``) and the intermediate ``rcf_top_eco``
-were not judged again with the new bench; their last whole runs are run
-13's.
+levels (``rcf_fit``, ``rcf_top``) were not judged again with the new
+bench; their last whole runs are run 13's. The intermediate
+``rcf_top_eco`` was, without ``--release``, as ``make signoff`` runs it: its
+one open item is the drop goal (1.4697% against 1.46%), which its
+``signoff/pending`` row now explains, and ``record`` passed 18 of 18.
 
 Verdicts
 --------
@@ -71,10 +74,11 @@ configuration            arguments       verdict
 ``rcf_fit_eco``          ``--release``   ``SIGNOFF PASS rcf_fit_eco: 30 passed``
 ``rcf_top_metal_eco``    ``--record``    ``SIGNOFF PASS rcf_top_metal_eco: 30 passed`` (``record`` N/A)
 ``rcf_top_metal_eco``    ``--release``   ``SIGNOFF PASS rcf_top_metal_eco: 31 passed``
+``rcf_top_eco``          (none)          ``SIGNOFF OPEN rcf_top_eco: 30 passed; open: goals``
 =======================  ==============  ================================================
 
-``015_release_rcf_fit_eco.txt`` and ``015_release_rcf_top_metal_eco.txt``
-hold the verdict and check lines. Against run 13's release run of
+``015_release_rcf_fit_eco.txt``, ``015_release_rcf_top_metal_eco.txt`` and
+``015_signoff_rcf_top_eco.txt`` hold the verdict and check lines. Against run 13's release run of
 ``rcf_fit_eco``, the partition's check lines differ in two notes only,
 compared sorted without the seconds: the ``mutants`` note no longer lists
 survivor 9, which the ``unsharp`` case catches (run 14), and the ``rtl``
@@ -86,17 +90,18 @@ The static drop before and after
 --------------------------------
 
 At the virus workload, in % of 0.7 V. Before is release 1.0's final top,
-``rcf_top_eco`` (its sign-off figures from runs 12 and 13, its flat
-figures from ``make flat-ir-eco`` above, equal to run 13's); after is the
-metal-only ECO's top. "Top's own cells" is the worst cell of the top
-itself in the command's map, without the partitions' load nodes.
+``rcf_top_eco``, from its whole run above (its sign-off figures equal
+those of runs 12 and 13) and ``make flat-ir-eco`` above (equal to run
+13's); after is the metal-only ECO's top. "Top's own cells" is the worst
+cell of the top itself in the command's map, without the partitions' load
+nodes.
 
 =========================  ====  =====  ================  ===============  ======
 figure                     rail  limit  release 1.0       release 1.1      change
 =========================  ====  =====  ================  ===============  ======
 top, sign-off ``ir``       VDD   1.6    1.470 (10.29 mV)  1.390 (9.73 mV)  -0.080
 top, sign-off ``ir``       VSS   1.6    1.461 (10.22 mV)  1.379 (9.65 mV)  -0.082
-top's own cells, sign-off  VDD          0.848             0.854            +0.006
+top's own cells, sign-off  VDD          0.849             0.854            +0.005
 top's own cells, sign-off  VSS          0.748             0.760            +0.012
 die, flat                  VDD   2.4    0.889             0.883            -0.006
 die, flat                  VSS   2.4    0.905             0.900            -0.004
@@ -124,13 +129,17 @@ by 0.57 mV, where it put 1.13 to 1.14 mV; 35 cuts in place of 10 leave
 2/7 of the array's resistance, so the VDD nodes fell as the split
 predicts and the VSS nodes by less (about 0.25 mV less).
 
-The top's own worst cells rose slightly in the command's map (a filler's
-terminal at the same place on VDD, 0.006 points; 0.012 points on VSS). The
-same script gives 0.852% and 0.817% on the frozen top's map of this build,
-against 0.850% and 0.817% in run 12, so the method agrees within 0.002
-points. No cause was read. Both figures stay far below the worst node,
-and the flat analysis, which gives every instance its own power, is
-the die-level figure (above).
+The top's own worst cells rose slightly in the command's map, at the same
+two cells before and after (fillers' terminals ``FILLER_542_6795`` on VDD,
+0.005 points, and ``FILLER_562_1616`` on VSS, 0.012 points; 0.04 and
+0.08 mV). The partitions' currents are fixed sources in the command's
+model, so a change of the V6 arrays can move a top node's voltage only
+through how those currents spread in the grid; a lower resistance lowers
+every node's drop from its own load but need not lower its drop from
+another's. The per-layer split of these two cells was not read, so the
+cause is not shown. Both figures stay far below the worst node, and the
+flat analysis, which gives every instance its own power, is the die-level
+figure (above).
 
 Timing, insertion and skew after the change
 -------------------------------------------
@@ -218,14 +227,13 @@ Failed or unchecked
 -------------------
 
 * No ``make signoff`` from a clean checkout as one command (above); the
-  frozen levels and ``rcf_top_eco`` were not judged again with the new
-  bench.
+  frozen levels were not judged again with the new bench.
 * The first ``--release`` run of the new level failed ``record`` (no row
   yet), and the first ``make flat-ir-metal-eco`` failed for the missing
   comparison folder (above).
 * DRC ran on the command's sample of windows only (286 of 1,426 at the
   top).
-* The top's own cells' worst drop in the command's map rose by 0.006 and
-  0.012 points; not explained.
+* The top's own cells' worst drop in the command's map rose by 0.005 and
+  0.012 points; the cause is not shown.
 * Equivalence of the ECO netlists to the RTL and the scan flush were not
   run again; the netlists are those of run 14, where both passed.

@@ -335,7 +335,8 @@ Run 15 is release 1.1, which the README quotes for the final levels: the
 ``--release`` runs of the partition's static drop ECO and of the top's
 metal-only ECO (run 14), in one build of the committed flow, with the
 design's own bench catching the lane clock-gate mutant. Its
-``015_release_*.txt`` files hold the check lines, and
+``015_release_*.txt`` files hold the check lines of the final levels and
+``015_signoff_rcf_top_eco.txt`` those of the intermediate level, and
 ``rcf_top_ir_metal_eco_*.png`` and ``die_flat_ir_metal_eco_*.png`` (``make
 run-pictures-metal-eco``) the final top's drop maps. The frozen levels'
 figures in the README stay those of run 13.

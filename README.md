@@ -41,12 +41,11 @@ Run 15 (`runs/015_release_1_1.rst`) judged them:
 - Open: release 1.1's sign-off runs were made in one build folder that
   `make` had built from the committed files, not as one `make signoff`
   from a clean checkout, which takes about six hours on this machine. The
-  frozen levels and the intermediate `rcf_top_eco` were not judged again
-  with the new bench; their last whole runs are run 13's.
-  `rcf_top_eco` stays `SIGNOFF OPEN` on its drop goal as an intermediate
-  level (`signoff/pending`). Also listed in run 15: the top's own worst
-  cells in the command's map rose by 0.006 (VDD) and 0.012 (VSS) points
-  after the metal-only ECO, not explained; the partition's setup margin is
+  frozen levels were not judged again with the new bench; their last
+  whole runs are run 13's. The intermediate `rcf_top_eco` is `SIGNOFF
+  OPEN` on its drop goal alone (run 15, `signoff/pending`). Also listed in
+  run 15: the top's own worst cells in the command's map rose by 0.005
+  (VDD) and 0.012 (VSS) points after the metal-only ECO, cause not shown; the partition's setup margin is
   +0.1 ps; DRC ran on the command's sample of windows only.
 - Release 1.0 is commit 4c566ac (run 13, `runs/013_release.rst`): the same
   partition, with the static drop ECO's top as the final top.
