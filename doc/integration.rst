@@ -358,7 +358,7 @@ partition's own drop, frozen           0.464%           0.585%           0.8%   
 partition's own drop, final            0.442%           0.518%           0.8%   sign-off ``ir``, rcf_fit_eco
 top's drop, frozen                     1.469%           1.461%           1.6%   sign-off ``ir``, rcf_top
 top's drop, static drop ECO            1.470%           1.461%           1.6%   sign-off ``ir``, rcf_top_eco
-top's drop, final                      1.390%           1.379%           1.6%   sign-off ``ir``, rcf_top_metal_eco
+top's drop, final                      1.391%           1.379%           1.6%   sign-off ``ir``, rcf_top_metal_eco
 die, flat, frozen                      0.929%           0.972%           2.4%   ``make flat-ir``
 die, flat, static drop ECO             0.889%           0.905%           2.4%   ``make flat-ir-eco``
 die, flat, final                       0.883%           0.900%           2.4%   ``make flat-ir-metal-eco``

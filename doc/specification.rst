@@ -746,7 +746,7 @@ layout.
 
 Release 1.1 (runs/015_release_1_1.rst) signs off the partition's static
 drop ECO and the metal-only ECO's top with ``--release``; the top's drop is
-1.390% on VDD and 1.379% on VSS.
+1.391% on VDD and 1.379% on VSS.
 
 Control details
 ---------------

@@ -210,7 +210,7 @@ the static drop ECO's levels, with the own checks on its layout
 ``metal-eco-scan-flush``) and the flat drop of the die
 (``flat-ir-metal-eco``), whose figures may not rise above the static drop
 ECO's. Its layout is the final top. Release 1.1 signed it off with
-``--release`` at 1.390% VDD and 1.379% VSS (runs/015_release_1_1.rst).
+``--release`` at 1.391% VDD and 1.379% VSS (runs/015_release_1_1.rst).
 
 RTL and bench changes
 ---------------------
