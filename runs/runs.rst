@@ -323,6 +323,61 @@ overflow and the detailed router's DRC count. Area is the die.
      - 0
      - 138,150
      - :doc:`015_release_1_1`
+   * - 16
+     - 13ae292
+     - rcf_fit
+     - sign-off, ``--record``
+     - +0.5
+     - 0
+     - +9.6 (fast)
+     - 0
+     - 0
+     - 25,579
+     - :doc:`016_clean_checkout_release`
+   * - 16
+     - 13ae292
+     - rcf_top
+     - sign-off, ``--record``
+     - +14.8
+     - 0
+     - +10.5 (fast)
+     - 0
+     - 0
+     - 138,150
+     - :doc:`016_clean_checkout_release`
+   * - 16
+     - 13ae292
+     - rcf_fit ECO
+     - sign-off, ``--release``
+     - +0.1
+     - 0
+     - +9.5 (fast)
+     - 0
+     - 0
+     - 25,579
+     - :doc:`016_clean_checkout_release`
+   * - 16
+     - 13ae292
+     - rcf_top ECO
+     - sign-off (intermediate, open: drop goal)
+     - +13.6
+     - 0
+     - +10.5 (fast)
+     - 0
+     - 0
+     - 138,150
+     - :doc:`016_clean_checkout_release`
+   * - 16
+     - 13ae292
+     - rcf_top metal ECO
+     - sign-off, ``--release``
+     - +13.6
+     - 0
+     - +10.5 (fast)
+     - 0
+     - 0
+     - 138,150
+     - :doc:`016_clean_checkout_release`
 
 The commit is the one whose files the run used.
 
@@ -331,15 +386,23 @@ The commit is the one whose files the run used.
 .. [#earlier] Of an earlier history, which was not kept. The same files
    landed as commits df4b84b to 3c7c199, and run 9 repeats the runs on them.
 
-Run 15 is release 1.1, which the README quotes for the final levels: the
+Run 16 is release 1.1 made again as one ``make signoff`` from a clean
+clone of 13ae292, which rebuilt every layout and judged all five
+configurations, the final ones with ``--release``; the README quotes it
+for every level. Its layouts' figures equal those of run 13 (frozen and
+static drop ECO levels) and run 15 (final levels); ``016_signoff_*.txt``
+and ``016_release_*.txt`` hold its check lines, and the pictures of
+``runs/`` drawn again from its build came out byte for byte the same.
+
+Run 15 is release 1.1, which the README quoted for the final levels
+before run 16: the
 ``--release`` runs of the partition's static drop ECO and of the top's
 metal-only ECO (run 14), in one build of the committed flow, with the
 design's own bench catching the lane clock-gate mutant. Its
 ``015_release_*.txt`` files hold the check lines of the final levels and
 ``015_signoff_rcf_top_eco.txt`` those of the intermediate level, and
 ``rcf_top_ir_metal_eco_*.png`` and ``die_flat_ir_metal_eco_*.png`` (``make
-run-pictures-metal-eco``) the final top's drop maps. The frozen levels'
-figures in the README stay those of run 13.
+run-pictures-metal-eco``) the final top's drop maps.
 
 Run 13 is the release 1.0 run: one ``make signoff``
 from a clean clone of 4c566ac, which rebuilt the frozen layouts, ran the

@@ -23,30 +23,33 @@ partition's static drop ECO (`rcf_fit_eco`, as in release 1.0) and the
 top's metal-only ECO (`rcf_top_metal_eco`, run 14), which fills the V6
 arrays under the top's M7 at every M6 supply crossing, 10 to 35 cuts over
 the partitions' pins, with no cell, signal wire or other layer changed.
-Run 15 (`runs/015_release_1_1.rst`) judged them:
+Run 15 (`runs/015_release_1_1.rst`) judged them, and run 16
+(`runs/016_clean_checkout_release.rst`) made the whole release again as one
+`make signoff` from a clean checkout of commit 13ae292 (release 1.1's files
+with later README and run-record edits), in 323 minutes, with the same
+verdicts and the same figure of every layout:
 
 - Signed off: `SIGNOFF PASS` with `--release` at `rcf_fit_eco` (30 passed)
-  and at `rcf_top_metal_eco` (31 passed). The top's drop is 1.390% on VDD
-  and 1.379% on VSS, below release 1.0's 1.470% / 1.461% and the goal of
-  1.46%, so the last open sign-off item of release 1.0 is closed; the flat
-  drop of the die and the top's share fell on both rails too. The own
+  and at `rcf_top_metal_eco` (31 passed), and `SIGNOFF PASS` at the frozen
+  `rcf_fit` (28 passed) and `rcf_top` (29 passed). The top's drop is 1.391%
+  on VDD and 1.379% on VSS, below release 1.0's 1.470% / 1.461% and the goal
+  of 1.46%, so the last open sign-off item of release 1.0 is closed; the
+  flat drop of the die and the top's share fell on both rails too. The own
   checks on the final layouts pass: flat timing, insertion and skew, route
-  reports, coefficient latency, scan ports, Vt share, equivalence and scan
-  flush (run 14, on the same netlists), the flat drop (run 15), and the
-  hand-off views read back (`make handoff handoff-check`, run 15).
-- The design's own bench now checks that every gated clock stops while its
+  reports, coefficient latency, scan ports, Vt share, equivalence, scan
+  flush and the flat drop (run 16), and the hand-off views read back
+  (`make handoff handoff-check`, runs 15 and 16).
+- The design's own bench checks that every gated clock stops while its
   enable is low in functional mode, and catches top mutant 28 (the lane
   clock gate's test enable inverted): the top's "all" draw is 28 of 30 by
-  the design's bench alone (93.3%, bar 85%), the partition's 29 of 30.
-- Open: release 1.1's sign-off runs were made in one build folder that
-  `make` had built from the committed files, not as one `make signoff`
-  from a clean checkout, which takes about six hours on this machine. The
-  frozen levels were not judged again with the new bench; their last
-  whole runs are run 13's. The intermediate `rcf_top_eco` is `SIGNOFF
-  OPEN` on its drop goal alone (run 15, `signoff/pending`). Also listed in
-  run 15: the top's own worst cells in the command's map rose by 0.005
-  (VDD) and 0.012 (VSS) points after the metal-only ECO, cause not shown; the partition's setup margin is
-  +0.1 ps; DRC ran on the command's sample of windows only.
+  the design's bench alone (93.3%, bar 85%), the partition's 29 of 30, at
+  the frozen and the final levels alike (run 16).
+- Open: the intermediate `rcf_top_eco` is `SIGNOFF OPEN` on its drop goal
+  alone (runs 15 and 16, `signoff/pending`). Also listed in run 15: the
+  top's own worst cells in the command's map rose by 0.005 (VDD) and 0.012
+  (VSS) points after the metal-only ECO, cause not shown; the partition's
+  setup margin is +0.1 ps; DRC ran on the command's sample of windows
+  only.
 - Release 1.0 is commit 4c566ac (run 13, `runs/013_release.rst`): the same
   partition, with the static drop ECO's top as the final top.
 
@@ -55,39 +58,40 @@ outlines with pin labels. The tools are named in `tools/README.rst`.
 
 ## Targets and results
 
-The frozen levels' figures come from run 13, the release 1.0 run (`make
-signoff SIGNOFF_ARGS=--record SIGNOFF_FINAL_ARGS=--release` from a clean
-clone of commit 4c566ac), whose figures equal those of runs 11 and 12. The
-final levels' figures come from run 15's `--release` runs (commit
-ef1ba0d's configurations and bench, in a build of the committed flow), the
-flat timing of the final top from run 14 on the same build.
+Every figure comes from run 16, release 1.1 made as one `make signoff
+SIGNOFF_ARGS=--record SIGNOFF_FINAL_ARGS=--release` from a clean clone of
+commit 13ae292 (`runs/016_clean_checkout_release.rst`). Its layouts'
+figures equal those of run 13 (release 1.0, commit 4c566ac) for the frozen
+and static drop ECO levels and of run 15 for the final levels; the bench's
+coverage and mutation figures of the frozen levels rose with release 1.1's
+bench.
 
-| target | limit | rcf_fit frozen (run 13) | rcf_fit ECO, final (run 15) | rcf_top frozen (run 13) | rcf_top static drop ECO (run 13) | rcf_top metal-only ECO, final (run 15) | source |
+| target | limit | rcf_fit frozen | rcf_fit ECO, final | rcf_top frozen | rcf_top static drop ECO | rcf_top metal-only ECO, final | source |
 |---|---|---|---|---|---|---|---|
-| sign-off run | SIGNOFF PASS | PASS | PASS with `--release` | PASS | FAIL with `--release`: goal on the drop (intermediate) | PASS with `--release` | `signoff run`, `runs/013_*.txt`, `runs/015_*.txt` |
+| sign-off run | SIGNOFF PASS | PASS | PASS with `--release` | PASS | OPEN: goal on the drop (intermediate) | PASS with `--release` | `signoff run`, `runs/016_*.txt` |
 | setup slack, all modes and corners | at least 0 | +0.5 ps | +0.1 ps | +14.8 ps | +13.6 ps | +13.6 ps | sign-off `slack` |
 | hold slack, all modes and corners | at least 0 | +9.6 ps | +9.5 ps | +10.5 ps | +10.5 ps | +10.5 ps | sign-off `slack` |
-| flat setup / hold slack, all levels | at least 0 | | | +12.3 / +10.5 ps | +12.3 / +10.5 ps | +12.3 / +10.5 ps (run 14) | `scripts/flat_check.py` |
+| flat setup / hold slack, all levels | at least 0 | | | +12.3 / +10.5 ps | +12.3 / +10.5 ps | +12.3 / +10.5 ps | `scripts/flat_check.py` |
 | router DRC violations, overflow | 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | 0, 0 | route reports, sign-off `routing` |
 | DRC and LVS | clean | clean | clean | clean | clean | clean | sign-off `drc`, `lvs` |
-| static IR drop per rail, VDD / VSS | 0.8% / 1.6% | 0.464% / 0.585% | 0.442% / 0.518% | 1.469% / 1.461% | 1.470% / 1.461% | 1.390% / 1.379% | sign-off `ir` |
-| ECO: worse rail below the level before | below | | 0.518% < 0.585% | | 1.470%, not below | 1.390% < 1.46% | sign-off `goals` |
+| static IR drop per rail, VDD / VSS | 0.8% / 1.6% | 0.464% / 0.585% | 0.442% / 0.518% | 1.469% / 1.461% | 1.470% / 1.461% | 1.391% / 1.379% | sign-off `ir` |
+| ECO: worse rail below the level before | below | | 0.518% < 0.585% | | 1.470%, not below | 1.391% < 1.46% | sign-off `goals` |
 | static drop of the die, flat, VDD / VSS | 2.4% | | | 0.929% / 0.972% | 0.889% / 0.905% | 0.883% / 0.900% | `make flat-ir`, `flat-ir-eco`, `flat-ir-metal-eco` |
 | top's share of the flat drop, VDD / VSS | 1.6% | | | 0.908% / 0.878% | 0.667% / 0.675% | 0.652% / 0.666% | `make flat-ir`, `flat-ir-eco`, `flat-ir-metal-eco` |
 | power at the virus workload | | 74.95 mW | 74.96 mW | 317.24 mW (die) | 317.26 mW (die) | 317.26 mW (die) | sign-off `power` |
 | outline | at most 25,800 / 139,000 um2 | 25,579 um2 | 25,579 um2 | 138,150 um2 | 138,150 um2 | 138,150 um2 | sign-off `goals` |
 | cells after synthesis | about 75,000 / 35,000 | 72,396 | 72,396 | 28,008 | 28,008 | 28,008 | synthesis report |
 | utilization at the floorplan | 62% | 62.5% | | n/a | | | `scripts/check_floorplan.py` |
-| SLVT share of cells | at most 32% | 0% | 0% | 0.0% overall | 0.0% overall | 0.0% overall (run 14) | `scripts/vt_share.py` |
-| table read to every lane register | at most 5 cycles | 5 | 5 | 5 | 5 | 5 (run 14) | `scripts/coef_latency.py` |
+| SLVT share of cells | at most 32% | 0% | 0% | 0.0% overall | 0.0% overall | 0.0% overall | `scripts/vt_share.py` |
+| table read to every lane register | at most 5 cycles | 5 | 5 | 5 | 5 | 5 | `scripts/coef_latency.py` |
 | tile load, workload | at most 3,200 cycles | | | 3,135 | 3,135 | 3,135 | bench, `+test=virus` |
 | iteration, workload | at most 2,300 cycles (exactly 2,255) | | | 2,255 | 2,255 | 2,255 | bench, `+test=virus` |
 | tile, workload | at most 12,400 cycles | | | 12,168 | 12,168 | 12,168 | bench, `+test=virus` |
 | scan chain length | at most 700 flops | 322 | 322 | 436 | 436 | 436 | `scripts/check_floorplan.py`, `scripts/scan_flush.py` |
-| clock insertion delay, all levels | at most 650 ps | | | 617.9 ps (slow) | 623.9 ps (slow) | 623.9 ps (slow, run 14) | `scripts/flat_check.py` |
-| clock skew, all levels | at most 120 ps | | | 55.7 / 20.7 ps (slow / fast) | 57.4 / 21.9 ps | 57.4 / 21.9 ps (run 14) | `scripts/flat_check.py` |
-| coverage, lines / branches | 90% | 99.6% / 99.4% | 99.6% / 99.4% | 95.6% / 90.9% | 95.6% / 90.9% | 95.7% / 91.2% | sign-off `coverage` |
-| mutants caught, all / control | 85% / 70% | 93.3% / 85% | 96.7% / 85% | 93.3% / 75% (90.0% / 75% by the design's own bench alone) | 90.0% / 75% (the design's own bench alone) | 93.3% / 75% (the design's own bench alone) | sign-off `mutants` |
+| clock insertion delay, all levels | at most 650 ps | | | 617.9 ps (slow) | 623.9 ps (slow) | 623.9 ps (slow) | `scripts/flat_check.py` |
+| clock skew, all levels | at most 120 ps | | | 55.7 / 20.7 ps (slow / fast) | 57.4 / 21.9 ps | 57.4 / 21.9 ps | `scripts/flat_check.py` |
+| coverage, lines / branches | 90% | 99.6% / 99.4% | 99.6% / 99.4% | 95.7% / 91.2% | 95.7% / 91.2% | 95.7% / 91.2% | sign-off `coverage` |
+| mutants caught, all / control | 85% / 70% | 96.7% / 85% | 96.7% / 85% | 93.3% / 75% | 93.3% / 75% | 93.3% / 75% | sign-off `mutants`, by the design's own bench alone |
 
 The static drop before and after the metal-only ECO, per rail and per
 partition load node, is in `runs/015_release_1_1.rst`; the grid survey and
@@ -134,8 +138,8 @@ an intermediate level, which passes there with `SIGNOFF OPEN` as well. Its sign-
 on `SIGNOFF PASS`; add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv`,
 or `SIGNOFF_FINAL_ARGS=--release` for a release run of the final levels,
 `rcf_fit_eco` and `rcf_top_metal_eco`. The
-whole command took 262 minutes in run 13 (8 threads for the flow, 4 jobs for
-the sign-off command). The results stand in `runs/`.
+whole command took 323 minutes in run 16 from a clean checkout (8 threads for
+the flow, 14 jobs for the sign-off command, nothing else running). The results stand in `runs/`.
 
 Other targets: `make place` (both levels to placement), `make route`
 (clock trees, routing, ECO, views, flat timing), `make equivalence`,
