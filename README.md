@@ -119,9 +119,9 @@ floorplan, threshold-voltage share, four-state reset check, scan flush of
 both final netlists). The sign-off command's bench and mutation checks of
 each level run beside the flow. It ends with a line `N passed, M failed`;
 logs are in `build/checks/`. From a clean clone it takes 20 to 33 minutes
-(32.6 minutes and `21 passed, 0 failed` on commit 198d524 with an empty
-HOME, beside a release run of the top). The whole sign-off runs are not
-part of it, since each takes 45 to 75 minutes and up to 36 GB. Run them with
+(24.2 minutes and `21 passed, 0 failed` on commit a62c1ac with an empty
+HOME, beside the last steps of run 16). The whole sign-off runs are not
+part of it, since each takes 37 to 75 minutes and up to 36 GB. Run them with
 
     make signoff
 
