@@ -10,10 +10,15 @@ set_load 10 [all_outputs]
 # Inputs go straight to registers and outputs come straight from them, so the
 # top takes 60% of the period for its launch, wires and buffers, and the
 # partition keeps 40% for its own pin wire and setup or clock-to-output.
-# At 740.7 ps that is 444.4 ps outside and 296.3 ps inside.
+# At 740.7 ps that is 444.4 ps outside and 296.3 ps inside. A speed grade
+# gives its own share in percent (doc/specification.rst, Speed grades).
+set outside_pct 60
+if {[info exists ::env(RCF_FIT_OUTSIDE_PCT)]} {
+  set outside_pct $::env(RCF_FIT_OUTSIDE_PCT)
+}
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set outside_max [expr {0.6 * $clk_period}]
+set outside_max [expr {$outside_pct / 100.0 * $clk_period}]
 
 proc set_budget {direction ports} {
   global outside outside_max

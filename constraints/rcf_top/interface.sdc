@@ -9,18 +9,31 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival clk]
 set ahb_outside [at_mean_arrival hclk]
 
+# Outside budgets of the core-clock interfaces in ps
+# A speed grade gives its own (doc/specification.rst, Speed grades); release
+# 1.1 keeps 330 ps for the ingest and 300 ps for the results. Shift mode
+# keeps the functional budgets.
+set ingest_budget 330
+set result_budget 300
+if {[info exists ::env(RCF_INGEST_BUDGET)]} {
+  set ingest_budget $::env(RCF_INGEST_BUDGET)
+}
+if {[info exists ::env(RCF_RESULT_BUDGET)]} {
+  set result_budget $::env(RCF_RESULT_BUDGET)
+}
+
 # Tile ingest, west edge
 set ingest_inputs [get_ports {ingest_valid ingest_first ingest_data*}]
-set_input_delay {*}$core_outside -max 330 $ingest_inputs
+set_input_delay {*}$core_outside -max $ingest_budget $ingest_inputs
 set_input_delay {*}$core_outside -min 0 $ingest_inputs
-set_output_delay {*}$core_outside -max 330 [get_ports ingest_ready]
+set_output_delay {*}$core_outside -max $ingest_budget [get_ports ingest_ready]
 set_output_delay {*}$core_outside -min 0 [get_ports ingest_ready]
 
 # Results, east edge
-set_input_delay {*}$core_outside -max 300 [get_ports result_ready]
+set_input_delay {*}$core_outside -max $result_budget [get_ports result_ready]
 set_input_delay {*}$core_outside -min 0 [get_ports result_ready]
 set result_outputs [get_ports {result_valid result_last result_data*}]
-set_output_delay {*}$core_outside -max 300 $result_outputs
+set_output_delay {*}$core_outside -max $result_budget $result_outputs
 set_output_delay {*}$core_outside -min 0 $result_outputs
 
 # AHB-Lite, south edge
