@@ -1,9 +1,22 @@
 # Dervock-RCF build
 
 ROOT         := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
-BUILD        ?= $(ROOT)/build
+BUILD_ROOT   ?= $(ROOT)/build
 NUM_THREADS  ?= 8
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
+
+# Speed grade: empty for release 1.1, the default build; GRADE=g15 builds
+# the 1.5 GHz grade in its own folder with the settings of
+# flow/grades/g15.mk (doc/specification.rst, Speed grades).
+GRADE        ?=
+ifneq ($(GRADE),)
+BUILD        ?= $(BUILD_ROOT)/$(GRADE)
+include $(ROOT)/flow/grades/$(GRADE).mk
+endif
+BUILD        ?= $(BUILD_ROOT)
+FIT_LEVEL    ?= rcf_fit
+TOP_LEVEL    ?= rcf_top
+GRADE_SETTINGS ?=
 
 include $(ROOT)/tools/tools.mk
 
@@ -64,7 +77,7 @@ SDC_HELPERS  ?= /opt/signoff
 common_tcl    = $(foreach f,$(2),$(ROOT)/flow/common/$(f).tcl) $(ROOT)/flow/$(1)/setup.tcl
 FLOORPLAN_TCL = kit reports scan power
 PLACE_TCL     = kit reports scan placement
-FLOW_SETTINGS = -s "VT_TAGS=$(VT_TAGS)" -s "PNR_DONT_USE=$(PNR_DONT_USE)" -s "PNR=$(PNR)"
+FLOW_SETTINGS = -s "VT_TAGS=$(VT_TAGS)" -s "PNR_DONT_USE=$(PNR_DONT_USE)" -s "PNR=$(PNR)" $(GRADE_SETTINGS)
 PLACE_HOOKS   = $(PNR_HOOK_REPAIR)
 
 export PLATFORM_DIR TECH_LEF CELL_LEFS SRAM_LEFS SRAM_LIBS SLOW_LIBS FAST_LIBS TYPICAL_LIBS RC_TCL RCX_RULES TRACKS_TCL
@@ -103,7 +116,7 @@ fit: place-fit views-fit
 
 $(FIT)/synth.inputs: FORCE
 	@$(ROOT)/scripts/stamp.sh $@ -s "DONT_USE=$(DONT_USE)" -s "SYNTH_EFFORT=$(SYNTH_EFFORT)" -s "SYNTH_AIM=$(SYNTH_AIM)" \
-	  -s "VT_TAGS=$(VT_TAGS)" $(FIT_RTL) $(FIT_SDC_ALL) $(ROOT)/tools/synth.tcl
+	  -s "VT_TAGS=$(VT_TAGS)" $(GRADE_SETTINGS) $(FIT_RTL) $(FIT_SDC_ALL) $(ROOT)/tools/synth.tcl
 
 $(FIT)/synth/rcf_fit.v: $(FIT)/synth.inputs
 	$(call run_stage,synth,$(FIT),env $(call synth_env,rcf_fit,$(FIT),$(SRAM_LIBS),,$(FIT_RTL),$(FIT_SDC)) $(SYNTH_RUN))
@@ -148,7 +161,7 @@ top: place-top
 
 $(TOP)/synth.inputs: $(FIT_VIEWS) FORCE
 	@$(ROOT)/scripts/stamp.sh $@ -s "DONT_USE=$(DONT_USE)" -s "SYNTH_EFFORT=$(SYNTH_EFFORT)" -s "SYNTH_AIM=$(SYNTH_AIM)" \
-	  -s "VT_TAGS=$(VT_TAGS)" $(TOP_RTL) $(TOP_SDC_ALL) $(ROOT)/tools/synth.tcl $(FIT_VIEWS)
+	  -s "VT_TAGS=$(VT_TAGS)" $(GRADE_SETTINGS) $(TOP_RTL) $(TOP_SDC_ALL) $(ROOT)/tools/synth.tcl $(FIT_VIEWS)
 
 $(TOP)/synth/rcf_top.v: $(TOP)/synth.inputs
 	$(call run_stage,synth,$(TOP),env $(call synth_env,rcf_top,$(TOP),$(SRAM_LIBS) $(FIT)/views/rcf_fit_slow.lib,$(FIT)/views/rcf_fit.lef,$(TOP_RTL),$(TOP_SDC)) $(SYNTH_RUN))
@@ -615,3 +628,4 @@ unit-tests:
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/flow/ir_eco.mk
 include $(ROOT)/flow/metal_eco.mk
+include $(ROOT)/flow/grade.mk

@@ -20,9 +20,15 @@ set_dont_use [flow_setting PNR_DONT_USE]
 swap_scan_flops $scan_enable $scan_exclude
 
 # Size the core
-initialize_floorplan -utilization $core_utilization \
-  -aspect_ratio [expr {1.0 / $core_width_over_height}] \
-  -core_space $core_margin -site $site
+# A speed grade keeps release 1.1's outline and gives its die and core.
+set fixed_die [flow_setting RCF_FIT_DIE none]
+if {$fixed_die eq "none"} {
+  initialize_floorplan -utilization $core_utilization \
+    -aspect_ratio [expr {1.0 / $core_width_over_height}] \
+    -core_space $core_margin -site $site
+} else {
+  initialize_floorplan -die_area $fixed_die -core_area [flow_setting RCF_FIT_CORE] -site $site
+}
 source [flow_setting TRACKS_TCL]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 

@@ -1,0 +1,45 @@
+# Speed grades
+#
+# Release 1.1 is the default build. A grade builds the same RTL at another
+# clock in its own folder, with its own constraint values, flow settings and
+# sign-off configurations: make GRADE=g15 ... builds in $(BUILD_ROOT)/g15.
+# The grade's settings are in flow/grades/GRADE.mk.
+
+# Release 1.1's final layouts, which the baseline timing reads
+RELEASE_BUILD ?= $(BUILD_ROOT)
+
+# Baseline timing of release 1.1's final routed levels at the 1.5 GHz grade's
+# clock and budgets (doc/design_review.rst, G3), at the slow corner, as they
+# are and with the Vt swap unrestricted. It writes into build/g15/baseline.
+G15_BASELINE_DIR ?= $(BUILD_ROOT)/g15/baseline
+G15_BASELINE_ENV  = RCF_CLK_PERIOD=666.6 RCF_INGEST_BUDGET=297.04 RCF_RESULT_BUDGET=270.04
+
+G15_BASELINE_RUN  = env $(call pnr_env,rcf_top,$(G15_BASELINE_DIR),$(TOP_SDC)) $(G15_BASELINE_ENV) $(ECO_ENV) \
+  BLOCK_LEVEL_DIR=$(G15_BASELINE_DIR)/block FLAT_STAGE=metal_eco FLAT_CORNER=slow
+
+.PHONY: g15-baseline g15-baseline-links g15-baseline-as-is g15-baseline-swapped g15-baseline-hold
+g15-baseline: g15-baseline-as-is g15-baseline-swapped g15-baseline-hold
+	python3 $(ROOT)/scripts/grade_baseline.py $(G15_BASELINE_DIR)/reports
+
+g15-baseline-links:
+	@mkdir -p $(G15_BASELINE_DIR)/block
+	@ln -sf $(RELEASE_BUILD)/rcf_top/metal_eco.v $(RELEASE_BUILD)/rcf_top/metal_eco.spef $(G15_BASELINE_DIR)/
+	@ln -sf $(RELEASE_BUILD)/rcf_fit/ir_eco.v $(G15_BASELINE_DIR)/block/metal_eco.v
+	@ln -sf $(RELEASE_BUILD)/rcf_fit/ir_eco.spef $(G15_BASELINE_DIR)/block/metal_eco.spef
+
+g15-baseline-as-is: g15-baseline-links
+	$(call run_stage,baseline_as_is,$(G15_BASELINE_DIR),$(G15_BASELINE_RUN) BASELINE_PREFIX=baseline \
+	  $(PNR_RUN) $(ROOT)/flow/rcf_top/grade_baseline.tcl)
+
+# The swap run writes the endpoints before its swaps again, as unrestricted_as_is
+g15-baseline-swapped: g15-baseline-links
+	$(call run_stage,baseline_swapped,$(G15_BASELINE_DIR),$(G15_BASELINE_RUN) BASELINE_PREFIX=unrestricted \
+	  BASELINE_SWAP=unrestricted BASELINE_FAST_SEQ_SLOW_LIB=$(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
+	  $(PNR_RUN) $(ROOT)/flow/rcf_top/grade_baseline.tcl)
+
+# Hold at the fast corner, as the layouts are and with the slow corner's swaps
+g15-baseline-hold: g15-baseline-swapped
+	$(call run_stage,baseline_hold,$(G15_BASELINE_DIR),$(subst FLAT_CORNER=slow,FLAT_CORNER=fast,$(G15_BASELINE_RUN)) \
+	  BASELINE_PREFIX=hold BASELINE_SWAP=unrestricted \
+	  BASELINE_FAST_SEQ_FAST_LIB=$(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib \
+	  BASELINE_SWAPS=$(G15_BASELINE_DIR)/reports/unrestricted_swaps.tsv $(PNR_RUN) $(ROOT)/flow/rcf_top/grade_baseline.tcl)

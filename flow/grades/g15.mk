@@ -1,0 +1,31 @@
+# 1.5 GHz grade of release 1.1's RTL and bench
+# (doc/specification.rst, Speed grades; doc/design_review.rst, G1 to G5)
+#
+# Read by the Makefile when GRADE=g15. Every value here leaves release 1.1's
+# build alone: the constraints, the flow scripts and the sign-off
+# configurations take release 1.1's values unless these are set.
+
+FIT_LEVEL := rcf_fit_g15
+TOP_LEVEL := rcf_top_g15
+
+# Clock and outside budgets, read by the constraints (ps)
+# The ingest and results budgets keep the share of the cycle that 330 ps and
+# 300 ps are at 1.35 GHz, 44.56% and 40.51%, rounded up to 10 fs.
+export RCF_CLK_PERIOD    := 666.6
+export RCF_INGEST_BUDGET := 297.04
+export RCF_RESULT_BUDGET := 270.04
+# The partition's share of the cycle outside its pins (doc/specification.rst,
+# Speed grades, for its derivation)
+export RCF_FIT_OUTSIDE_PCT := 55
+
+# The partition keeps release 1.1's outline, die and core in um
+export RCF_FIT_DIE  := 0 0 174.982 146.178
+export RCF_FIT_CORE := 1.08 1.08 173.88 144.99
+
+# Synthesis aims at the period itself, not below it (review G2)
+SYNTH_AIM := 1.0
+
+GRADE_SETTINGS := -s "GRADE=g15" -s "RCF_CLK_PERIOD=$(RCF_CLK_PERIOD)" \
+  -s "RCF_INGEST_BUDGET=$(RCF_INGEST_BUDGET)" -s "RCF_RESULT_BUDGET=$(RCF_RESULT_BUDGET)" \
+  -s "RCF_FIT_OUTSIDE_PCT=$(RCF_FIT_OUTSIDE_PCT)" -s "RCF_FIT_DIE=$(RCF_FIT_DIE)" \
+  -s "RCF_FIT_CORE=$(RCF_FIT_CORE)" -s "SYNTH_AIM=$(SYNTH_AIM)"
