@@ -17,6 +17,7 @@ BUILD        ?= $(BUILD_ROOT)
 FIT_LEVEL    ?= rcf_fit
 TOP_LEVEL    ?= rcf_top
 GRADE_SETTINGS ?=
+GRADE_TOP_GRID_SETTINGS ?=
 
 include $(ROOT)/tools/tools.mk
 
@@ -169,7 +170,7 @@ $(TOP)/synth/rcf_top.v: $(TOP)/synth.inputs
 	@cat $(TOP)/reports/synth_cells.rpt
 
 $(TOP)/floorplan.inputs: $(TOP)/synth/rcf_top.v FORCE
-	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $< $(TOP_SDC_ALL) $(FIT_VIEWS) \
+	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $(GRADE_TOP_GRID_SETTINGS) $< $(TOP_SDC_ALL) $(FIT_VIEWS) \
 	  $(call common_tcl,rcf_top,$(FLOORPLAN_TCL)) $(ROOT)/flow/rcf_top/floorplan.tcl
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
@@ -397,16 +398,38 @@ SIGNOFF      ?= signoff
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT  := $(BUILD)/signoff
 LEVELS       := rcf_fit rcf_top
+# The levels' folders in the build, by sign-off level
+LEVEL_DIR_$(FIT_LEVEL) := rcf_fit
+LEVEL_DIR_$(TOP_LEVEL) := rcf_top
+# The top's common sign-off settings, which hold the bump sources, and the
+# flat drop check's bar for the top's share
+TOP_COMMON_TOML   ?= $(ROOT)/signoff/rcf_top.common.toml
+FLAT_IR_TOP_LIMIT ?= 1.6
 RUN_CHECK     = $(ROOT)/scripts/run_check.sh $(BUILD)/checks
 
 .PHONY: check checks-begin flow model-test bench mutants early own-checks scan-flush equivalence unit-tests signoff-early-% signoff-bench-% signoff-mutants-%
 
 # The CI entry: every check below, then one closing count
 # The sign-off command's RTL checks of each level need no layout, so they run
-# beside the flow, in three streams.
+# beside the flow, in three streams. The 1.5 GHz grade's flow, early sign-off
+# runs and own checks run as a fourth stream in build/g15; the grade has the
+# same RTL and bench, so its RTL checks are release 1.1's.
 check: checks-begin
-	-@$(MAKE) --no-print-directory -j3 check-rtl-rcf_fit check-rtl-rcf_top check-layout
-	@$(ROOT)/scripts/run_check.sh --summary $(BUILD)/checks
+	@rm -rf $(BUILD_ROOT)/g15/checks
+	-@$(MAKE) --no-print-directory -j4 check-rtl-rcf_fit check-rtl-rcf_top check-layout check-g15
+	@$(ROOT)/scripts/run_check.sh --summary $(BUILD)/checks $(BUILD_ROOT)/g15/checks
+
+.PHONY: check-g15 check-layout-grade
+check-g15:
+	-@$(MAKE) --no-print-directory GRADE=g15 check-layout-grade
+
+check-layout-grade:
+	@mkdir -p $(BUILD)/checks
+	-@$(MAKE) --no-print-directory flow
+	-@$(MAKE) --no-print-directory equivalence
+	-@$(MAKE) --no-print-directory early
+	-@$(MAKE) --no-print-directory own-checks
+	-@$(MAKE) --no-print-directory scan-flush
 
 .PHONY: check-layout $(foreach level,$(LEVELS),check-rtl-$(level))
 $(foreach level,$(LEVELS),check-rtl-$(level)): check-rtl-%:
@@ -466,6 +489,25 @@ signoff-final:
 	-@$(MAKE) --no-print-directory metal-eco-scan-flush
 	-@$(MAKE) --no-print-directory flat-ir-metal-eco
 
+# The 1.5 GHz grade's whole sign-off: both grade levels to GDS in
+# build/g15, the sign-off command on the partition and then the top, the
+# equivalence, the own checks, the scan flush and the flat drop. The static
+# drop ECO stages are release 1.1's; the grade runs none (doc/specification.rst,
+# Speed grades). SIGNOFF_ARGS goes to both levels, for example --release.
+.PHONY: signoff-g15 signoff-grade
+signoff-g15:
+	@$(MAKE) --no-print-directory GRADE=g15 signoff-grade
+
+signoff-grade: checks-begin
+	-@$(MAKE) --no-print-directory flow
+	-@$(MAKE) --no-print-directory signoff-run-$(FIT_LEVEL)
+	-@$(MAKE) --no-print-directory signoff-run-$(TOP_LEVEL)
+	-@$(MAKE) --no-print-directory equivalence
+	-@$(MAKE) --no-print-directory own-checks
+	-@$(MAKE) --no-print-directory scan-flush
+	-@$(MAKE) --no-print-directory flat-ir
+	@$(ROOT)/scripts/run_check.sh --summary $(BUILD)/checks
+
 # Only SIGNOFF PASS passes here. An open item exits 0 from the command.
 signoff-run-%:
 	@mkdir -p $(SIGNOFF_OUT)
@@ -500,21 +542,23 @@ signoff-mutants-%:
 	@$(RUN_CHECK) mutants-$* $(SIGNOFF) run signoff/$*.toml --only mutants -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/$*.mutants
 
-early: $(foreach level,$(LEVELS),signoff-early-$(level))
-signoff-early-%: $(BUILD)/%/place.odb
-	@$(RUN_CHECK) early-$* $(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$*/place.def -j $(SIGNOFF_JOBS) \
+early: signoff-early-$(FIT_LEVEL) signoff-early-$(TOP_LEVEL)
+signoff-early-$(FIT_LEVEL): $(FIT)/place.odb
+signoff-early-$(TOP_LEVEL): $(TOP)/place.odb
+signoff-early-%:
+	@$(RUN_CHECK) early-$* $(SIGNOFF) run signoff/$*.toml --early $(BUILD)/$(LEVEL_DIR_$*)/place.def -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/$*.early
 
 own-checks: route
-	@$(RUN_CHECK) floorplan python3 $(ROOT)/scripts/check_floorplan.py
-	@$(RUN_CHECK) route-fit python3 $(ROOT)/scripts/route_check.py rcf_fit $(ROOT)/signoff/pending \
+	@$(RUN_CHECK) floorplan python3 $(ROOT)/scripts/check_floorplan.py --build $(BUILD)
+	@$(RUN_CHECK) route-fit python3 $(ROOT)/scripts/route_check.py $(FIT_LEVEL) $(ROOT)/signoff/pending \
 	  $(FIT)/reports/eco_corners.rpt --counts $(FIT)/reports/route_corners.rpt
-	@$(RUN_CHECK) route-top python3 $(ROOT)/scripts/route_check.py rcf_top $(ROOT)/signoff/pending \
+	@$(RUN_CHECK) route-top python3 $(ROOT)/scripts/route_check.py $(TOP_LEVEL) $(ROOT)/signoff/pending \
 	  $(TOP)/reports/eco_corners.rpt $(TOP)/reports/route_shift_corners.rpt --counts $(TOP)/reports/route_corners.rpt
 	@$(RUN_CHECK) flat-timing python3 $(ROOT)/scripts/flat_check.py $(TOP)/reports
 	@$(RUN_CHECK) coef-latency python3 $(ROOT)/scripts/coef_latency.py $(TOP)/eco.v $(FIT)/eco.v
 	@$(RUN_CHECK) scan-ports python3 $(ROOT)/scripts/scan_ports.py $(TOP)/eco.v --block $(FIT)/eco.v
-	@$(RUN_CHECK) bumps python3 $(ROOT)/scripts/flat_ir.py bumps $(ROOT)/signoff/rcf_top.common.toml $(TOP)/power_sources.toml
+	@$(RUN_CHECK) bumps python3 $(ROOT)/scripts/flat_ir.py bumps $(TOP_COMMON_TOML) $(TOP)/power_sources.toml
 	@$(RUN_CHECK) vt-share python3 $(ROOT)/scripts/vt_share.py $(FIT)/eco.def $(TOP)/eco.def
 	@$(RUN_CHECK) xcheck-reset env XCHECK_DIR=$(BUILD)/xcheck $(ROOT)/scripts/xcheck_reset.sh
 
@@ -603,10 +647,10 @@ FLAT_IR_DIR ?= $(TOP)/flat_ir
 FLAT_IR_TOP_DEF     ?= $(TOP)/eco.def
 FLAT_IR_BLOCK_DEF   ?= $(FIT)/eco.def
 FLAT_IR_BLOCK_LEF   ?= $(FIT)/routed_views/rcf_fit.lef
-FLAT_IR_TOP_POWER   ?= $(SIGNOFF_OUT)/rcf_top/ir/VDD.tcl
-FLAT_IR_BLOCK_POWER ?= $(SIGNOFF_OUT)/rcf_fit/ir/VDD.tcl
-FLAT_IR_BLOCK_IR    ?= $(SIGNOFF_OUT)/rcf_fit/ir
-FLAT_IR_CONFIG      ?= $(ROOT)/signoff/rcf_top.common.toml
+FLAT_IR_TOP_POWER   ?= $(SIGNOFF_OUT)/$(TOP_LEVEL)/ir/VDD.tcl
+FLAT_IR_BLOCK_POWER ?= $(SIGNOFF_OUT)/$(FIT_LEVEL)/ir/VDD.tcl
+FLAT_IR_BLOCK_IR    ?= $(SIGNOFF_OUT)/$(FIT_LEVEL)/ir
+FLAT_IR_CONFIG      ?= $(TOP_COMMON_TOML)
 FLAT_IR_ENV  = TOP_DEF=$(FLAT_IR_TOP_DEF) BLOCK_DEF=$(FLAT_IR_BLOCK_DEF) BLOCK_LEF=$(FLAT_IR_BLOCK_LEF) \
                ECO_FAST_LEF=$(ECO_FAST_LEF) TOP_POWER=$(FLAT_IR_TOP_POWER) \
                BLOCK_POWER=$(FLAT_IR_BLOCK_POWER) SOURCES=$(FLAT_IR_DIR)/sources.tcl \
@@ -619,7 +663,7 @@ flat-ir:
 	  $(FLAT_IR_DIR)/sources.tcl && env $(FLAT_IR_ENV) $(IR_SOLVER) -gui -no_init -no_splash -threads $(NUM_THREADS) \
 	  -exit $(ROOT)/flow/rcf_top/flat_ir.tcl > $(FLAT_IR_DIR)/flat_ir.log 2>&1 && \
 	  grep "^flat_ir:" $(FLAT_IR_DIR)/flat_ir.log && \
-	  python3 $(ROOT)/scripts/flat_ir.py check $(FLAT_IR_DIR) $(FLAT_IR_BLOCK_IR)'
+	  python3 $(ROOT)/scripts/flat_ir.py check $(FLAT_IR_DIR) $(FLAT_IR_BLOCK_IR) --top-limit $(FLAT_IR_TOP_LIMIT)'
 
 # Unit tests of single units, outside CI
 unit-tests:

@@ -43,3 +43,14 @@ g15-baseline-hold: g15-baseline-swapped
 	  BASELINE_PREFIX=hold BASELINE_SWAP=unrestricted \
 	  BASELINE_FAST_SEQ_FAST_LIB=$(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_FF_nldm_220123.lib \
 	  BASELINE_SWAPS=$(G15_BASELINE_DIR)/reports/unrestricted_swaps.tsv $(PNR_RUN) $(ROOT)/flow/rcf_top/grade_baseline.tcl)
+
+# Power of the placed levels of a build at one activity, for the grid plan
+# before routing (review G1). POWER_BUILD points at another build, for
+# example release 1.1's, to compare the two.
+POWER_BUILD ?= $(BUILD)
+.PHONY: power-estimate
+power-estimate:
+	$(call run_stage,power_place,$(POWER_BUILD)/rcf_fit,env $(call pnr_env,rcf_fit,$(POWER_BUILD)/rcf_fit,$(FIT_SDC)) \
+	  $(ECO_ENV) $(PNR_RUN) $(ROOT)/flow/common/power_estimate.tcl)
+	$(call run_stage,power_place,$(POWER_BUILD)/rcf_top,env $(call pnr_env,rcf_top,$(POWER_BUILD)/rcf_top,$(TOP_SDC)) \
+	  BLOCK_DIR=$(POWER_BUILD)/rcf_fit/views $(ECO_ENV) $(PNR_RUN) $(ROOT)/flow/common/power_estimate.tcl)

@@ -29,11 +29,25 @@ if {$fast_vt ne "none"} {
 # margin. The second takes low-Vt cells to super-low Vt only on paths that
 # still fail, which the specification allows up to 32% of the cells.
 set margin [flow_setting ECO_SETUP_MARGIN]
+# A speed grade may keep cells whose hold slack at the fast corner is below
+# a guard in ps at their Vt, since a faster twin shortens the hold paths
+# through them too; none for release 1.1.
+set hold_guard [flow_setting ECO_HOLD_GUARD none]
+proc hold_slack_of {name} {
+  set worst 1e9
+  foreach pin [get_pins -of_objects [get_cells [string map {[ \\[ ] \\]} $name]]] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack ne "INF" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
 set block [ord::get_db_block]
 set db [ord::get_db]
 set swapped {}
 proc swap_near_paths {from to slack_max} {
-  global block db swapped
+  global block db swapped hold_guard
   set done {}
   for {set round 1} {$round <= 20} {incr round} {
     set ends [find_timing_paths -path_delay max -corner slow -slack_max $slack_max \
@@ -56,6 +70,10 @@ proc swap_near_paths {from to slack_max} {
         }
         set twin [$db findMaster ${base}_ASAP7_75t_$to]
         if {$twin eq "NULL"} {
+          continue
+        }
+        if {$hold_guard ne "none" && [hold_slack_of $name] < $hold_guard} {
+          dict set done $name $master
           continue
         }
         $inst swapMaster $twin

@@ -58,7 +58,10 @@ proc build_top_grid {} {
   add_pdn_connect -grid core -layers {M5 M6}
   # Default V6 arrays stand 34 nm apart where the deck wants 45, and the
   # default V8 arrays fail the wire check, so both get an explicit cut pitch.
-  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+  # A speed grade may fill the V6 arrays at a pitch of its own
+  # (RCF_V6_CUT_PITCH, x and y in um), as release 1.1's metal-only ECO did.
+  set v6_pitch [flow_setting RCF_V6_CUT_PITCH {0.34 0.08}]
+  add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $v6_pitch
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
@@ -72,7 +75,7 @@ proc build_top_grid {} {
   set part_offset [expr {fmod($part_centre - ($m7_width + $part_m7_spacing) / 2.0, $part_m7_pitch)}]
   add_pdn_stripe -grid partitions -layer M7 -width $m7_width -spacing $part_m7_spacing \
     -pitch $part_m7_pitch -offset $part_offset
-  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
+  add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch $v6_pitch
   add_pdn_connect -grid partitions -layers {M7 M8}
 
   define_pdn_grid -name sram -voltage_domains CORE -macro -cells $table_master \

@@ -29,3 +29,18 @@ GRADE_SETTINGS := -s "GRADE=g15" -s "RCF_CLK_PERIOD=$(RCF_CLK_PERIOD)" \
   -s "RCF_INGEST_BUDGET=$(RCF_INGEST_BUDGET)" -s "RCF_RESULT_BUDGET=$(RCF_RESULT_BUDGET)" \
   -s "RCF_FIT_OUTSIDE_PCT=$(RCF_FIT_OUTSIDE_PCT)" -s "RCF_FIT_DIE=$(RCF_FIT_DIE)" \
   -s "RCF_FIT_CORE=$(RCF_FIT_CORE)" -s "SYNTH_AIM=$(SYNTH_AIM)"
+
+# The routed Vt ECO leaves cells whose fast-corner hold slack is under 15 ps
+# at their Vt (run 17: the unrestricted swap cost hold 15 ps)
+export ECO_HOLD_GUARD := 15
+GRADE_SETTINGS += -s "ECO_HOLD_GUARD=$(ECO_HOLD_GUARD)"
+
+# Power grid (review G1)
+# Placed power at one activity rose 12.3% in the partition and 11.5% in the
+# top's own cells over release 1.1's placements (make power-estimate), so
+# release 1.1's drops scale to about 0.66% (partition, 0.7% allowed) and,
+# on the frozen top's grid, 1.65% (top, 1.7% allowed); on the metal-only
+# ECO's grid about 1.56%. The grade's top therefore starts from the
+# metal-only ECO's grid: full V6 arrays at an 80 nm pitch, 48 nm apart.
+export RCF_V6_CUT_PITCH := 0.08 0.08
+GRADE_TOP_GRID_SETTINGS := -s "RCF_V6_CUT_PITCH=$(RCF_V6_CUT_PITCH)"
