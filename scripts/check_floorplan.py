@@ -363,17 +363,17 @@ def check_chains(check, design, settings):
     check.item(longest <= CHAIN_MAX_FLOPS, f"longest chain {longest} flops, shortest {min(lengths)} (at most {CHAIN_MAX_FLOPS})")
 
 
-def lef_paths(level):
+def lef_paths(level, build):
     paths = sorted(glob.glob(str(PLATFORM_DIR / "lef" / "asap7sc7p5t_28_*_1x_*.lef")))
     paths += [str(PLATFORM_DIR / "lef" / f"{name}.lef") for name in ("fakeram7_256x32", "fakeram_256x128")]
     if level == "rcf_top":
-        paths.append(str(ROOT / "build" / "rcf_fit" / "views" / "rcf_fit.lef"))
+        paths.append(str(build / "rcf_fit" / "views" / "rcf_fit.lef"))
     return paths
 
 
-def run_level(check, level, floorplan_def, placed_def, settings_path):
+def run_level(check, level, floorplan_def, placed_def, settings_path, build):
     print(f"{level}: settings {settings_path}")
-    paths = lef_paths(level)
+    paths = lef_paths(level, build)
     missing = [path for path in paths + [str(settings_path), str(floorplan_def), str(placed_def)] if not Path(path).exists()]
     if not check.item(not missing, f"inputs exist ({', '.join(missing) if missing else 'settings, DEFs and LEFs'})"):
         return
@@ -410,6 +410,7 @@ def main():
     parser.add_argument("--floorplan-def", help="floorplan DEF of a single level")
     parser.add_argument("--def", dest="placed_def", help="placed DEF of a single level")
     parser.add_argument("--settings", help="flow settings of a single level")
+    parser.add_argument("--build", type=Path, default=ROOT / "build", help="build folder (default build)")
     args = parser.parse_args()
     levels = args.level or ["rcf_fit", "rcf_top"]
     if len(levels) > 1 and (args.floorplan_def or args.placed_def or args.settings):
@@ -417,11 +418,11 @@ def main():
 
     check = Check()
     for level in levels:
-        build = ROOT / "build" / level
+        build = args.build / level
         run_level(check, level,
                   Path(args.floorplan_def or build / "floorplan.def"),
                   Path(args.placed_def or build / "place.def"),
-                  Path(args.settings or ROOT / "flow" / level / "setup.tcl"))
+                  Path(args.settings or ROOT / "flow" / level / "setup.tcl"), args.build)
     print(f"check_floorplan: {check.passed} passed, {check.failed} failed")
     return 1 if check.failed or not check.passed else 0
 

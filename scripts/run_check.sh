@@ -3,17 +3,23 @@
 
 # Run one named check and keep its log and verdict:
 #   run_check.sh DIR NAME COMMAND...
-# Count the verdicts and print the closing line:
-#   run_check.sh --summary DIR
+# Count the verdicts of one or more folders and print the closing line:
+#   run_check.sh --summary DIR [DIR...]
 set -u
 
 if [ "${1:-}" = "--summary" ]; then
-  dir=$2
+  shift
   passed=0
   failed=0
-  for result in "$dir"/*.result; do
+  # Each folder after the first names its checks with its own name in front
+  first=$1
+  for result in $(for dir in "$@"; do ls "$dir"/*.result 2>/dev/null; done); do
     [ -e "$result" ] || continue
     name=$(basename "$result" .result)
+    folder=$(dirname "$result")
+    if [ "$folder" != "$first" ]; then
+      name="$(basename "$(dirname "$folder")")/$name"
+    fi
     verdict=$(cat "$result")
     echo "check: $name $verdict"
     if [ "$verdict" = "pass" ]; then
@@ -22,11 +28,17 @@ if [ "${1:-}" = "--summary" ]; then
       failed=$((failed + 1))
     fi
   done
-  # A run with no check at all is a failure
+  # A run with no check at all, or a folder with none, is a failure
   if [ $((passed + failed)) -eq 0 ]; then
     echo "check: no check ran"
-    failed=1
+    failed=$((failed + 1))
   fi
+  for dir in "$@"; do
+    if ! ls "$dir"/*.result >/dev/null 2>&1; then
+      echo "check: no check ran in $dir"
+      failed=$((failed + 1))
+    fi
+  done
   echo "$passed passed, $failed failed"
   [ "$failed" -eq 0 ]
   exit
