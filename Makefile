@@ -18,6 +18,7 @@ FIT_LEVEL    ?= rcf_fit
 TOP_LEVEL    ?= rcf_top
 GRADE_SETTINGS ?=
 GRADE_TOP_GRID_SETTINGS ?=
+GRADE_ECO_SETTINGS ?=
 
 include $(ROOT)/tools/tools.mk
 
@@ -286,7 +287,7 @@ eco_libs          = $(LIB_DIR)/asap7sc7p5t_AO_$(ECO_FAST_VT)VT_$(1)_nldm_211120.
 ECO_ENV           = ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_FAST_VT=$(ECO_FAST_VT) ECO_FAST_LEF=$(ECO_FAST_LEF) \
                     ECO_FAST_SLOW_LIBS="$(call eco_libs,SS)" ECO_FAST_FAST_LIBS="$(call eco_libs,FF)" \
                     ECO_FAST_TYPICAL_LIBS="$(call eco_libs,TT)"
-ECO_SETTINGS      = -s "ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)" -s "ECO_FAST_VT=$(ECO_FAST_VT)" $(ECO_FAST_LEF) \
+ECO_SETTINGS      = -s "ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)" -s "ECO_FAST_VT=$(ECO_FAST_VT)" $(GRADE_ECO_SETTINGS) $(ECO_FAST_LEF) \
                     $(call eco_libs,SS) $(call eco_libs,FF)
 
 .PHONY: eco-fit eco-top
@@ -673,3 +674,11 @@ include $(ROOT)/flow/handoff.mk
 include $(ROOT)/flow/ir_eco.mk
 include $(ROOT)/flow/metal_eco.mk
 include $(ROOT)/flow/grade.mk
+
+# Run a script of your own in a level's session, with the flow's settings:
+# make [GRADE=g15] pnr-script SCRIPT=FILE [SCRIPT_LEVEL=rcf_top]
+SCRIPT_LEVEL ?= rcf_fit
+.PHONY: pnr-script
+pnr-script:
+	env $(call pnr_env,$(SCRIPT_LEVEL),$(BUILD)/$(SCRIPT_LEVEL),$(if $(filter rcf_top,$(SCRIPT_LEVEL)),$(TOP_SDC),$(FIT_SDC))) \
+	  $(if $(filter rcf_top,$(SCRIPT_LEVEL)),BLOCK_DIR=$(FIT)/routed_views) $(ECO_ENV) $(PNR_RUN) $(SCRIPT)

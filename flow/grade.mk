@@ -54,3 +54,22 @@ power-estimate:
 	  $(ECO_ENV) $(PNR_RUN) $(ROOT)/flow/common/power_estimate.tcl)
 	$(call run_stage,power_place,$(POWER_BUILD)/rcf_top,env $(call pnr_env,rcf_top,$(POWER_BUILD)/rcf_top,$(TOP_SDC)) \
 	  BLOCK_DIR=$(POWER_BUILD)/rcf_fit/views $(ECO_ENV) $(PNR_RUN) $(ROOT)/flow/common/power_estimate.tcl)
+
+# Pictures of the grade's routed levels and drop maps for the run records
+# (make GRADE=g15 run-pictures-grade), beside release 1.1's in runs/
+.PHONY: run-pictures-grade
+run-pictures-grade:
+	@env LEVEL=rcf_fit LEVEL_DIR=$(FIT) PICTURE_STAGE=eco PICTURE_WIDTH=800 ECO_FAST_LEF=$(ECO_FAST_LEF) \
+	  PICTURE_OUT=$(RUN_PICTURES)/$(FIT_LEVEL)_routed.png $(VIEWER_RUN) $(ROOT)/flow/common/picture.tcl
+	@env LEVEL=rcf_top LEVEL_DIR=$(TOP) PICTURE_STAGE=eco PICTURE_WIDTH=800 ECO_FAST_LEF=$(ECO_FAST_LEF) \
+	  BLOCK_DIR=$(FIT)/routed_views PICTURE_OUT=$(RUN_PICTURES)/$(TOP_LEVEL)_routed.png \
+	  $(VIEWER_RUN) $(ROOT)/flow/common/picture.tcl
+	@for rail in VDD VSS; do \
+	  lower=$$(echo $$rail | tr A-Z a-z); \
+	  python3 $(ROOT)/scripts/ir_map.py $(SIGNOFF_OUT)/$(FIT_LEVEL)/ir/$$rail.voltage.csv $$rail \
+	    $(RUN_PICTURES)/$(FIT_LEVEL)_ir_$$lower.png --limit 0.7 --bin 1 --scale 4 || exit 1; \
+	  python3 $(ROOT)/scripts/ir_map.py $(SIGNOFF_OUT)/$(TOP_LEVEL)/ir/$$rail.voltage.csv $$rail \
+	    $(RUN_PICTURES)/$(TOP_LEVEL)_ir_$$lower.png --limit 1.7 --bin 2 --scale 2 || exit 1; \
+	  python3 $(ROOT)/scripts/ir_map.py $(FLAT_IR_DIR)/$$rail.voltage.csv $$rail \
+	    $(RUN_PICTURES)/die_g15_flat_ir_$$lower.png --limit 2.4 --bin 2 --scale 2 || exit 1; \
+	done

@@ -31,9 +31,18 @@ GRADE_SETTINGS := -s "GRADE=g15" -s "RCF_CLK_PERIOD=$(RCF_CLK_PERIOD)" \
   -s "RCF_FIT_CORE=$(RCF_FIT_CORE)" -s "SYNTH_AIM=$(SYNTH_AIM)"
 
 # The routed Vt ECO leaves cells whose fast-corner hold slack is under 15 ps
-# at their Vt (run 17: the unrestricted swap cost hold 15 ps)
+# at their Vt (run 17: the unrestricted swap cost hold 15 ps). It takes every
+# path within 30 ps of the clock to low Vt and then to super-low Vt, met or
+# not: the die's flat timing reads the top's port paths up to about 20 ps
+# tighter than the top alone (the mean clock arrival over all registers lies
+# below the top's own), and the flat session's delay calculation adds up to
+# about 9 ps a cell where inputs switch together, 25 ps on one partition
+# path that has 24.5 ps alone (runs/018_g15_grade.rst).
 export ECO_HOLD_GUARD := 15
+export ECO_FAST_PASS  := near
+ECO_SETUP_MARGIN      := 30
 GRADE_SETTINGS += -s "ECO_HOLD_GUARD=$(ECO_HOLD_GUARD)"
+GRADE_ECO_SETTINGS := -s "ECO_FAST_PASS=$(ECO_FAST_PASS)"
 
 # Power grid (review G1)
 # Placed power at one activity rose 12.3% in the partition and 11.5% in the
@@ -44,3 +53,11 @@ GRADE_SETTINGS += -s "ECO_HOLD_GUARD=$(ECO_HOLD_GUARD)"
 # metal-only ECO's grid: full V6 arrays at an 80 nm pitch, 48 nm apart.
 export RCF_V6_CUT_PITCH := 0.08 0.08
 GRADE_TOP_GRID_SETTINGS := -s "RCF_V6_CUT_PITCH=$(RCF_V6_CUT_PITCH)"
+
+# Sign-off settings of the grade: the top's common configuration with the
+# bump sources, the flat drop check's bar for the top's share, the hand-off
+# databases (no static drop or metal-only ECO stage)
+TOP_COMMON_TOML   := $(ROOT)/signoff/rcf_top_g15.common.toml
+FLAT_IR_TOP_LIMIT := 1.7
+HANDOFF_FIT_DB     = $(FIT)/eco.odb
+HANDOFF_TOP_DB     = $(TOP)/eco.odb
