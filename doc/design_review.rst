@@ -12,7 +12,9 @@ come from a review of the floorplan and power-grid change that closed the
 static drop (runs/010_static_drop_closure.rst). It was read against the
 requirements, the specification and a scratch build of the change, and the
 cases that it worked and found to hold are listed after the table. Later
-changes to the architecture or the RTL add rows here.
+changes to the architecture or the RTL add rows here. Rows G1 to G5 come
+from the review of the 1.5 GHz grade's plan, read against release 1.1's
+measured figures; each names the run or test that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +246,59 @@ changes to the architecture or the RTL add rows here.
      - medium
      - M6 pins of 0.416 um, and the top placed at 0.58 density.
      - route reports of both levels
+   * - G1
+     - The same RTL and bench at 1.5 GHz scale virus power by about 1.11: a
+       partition from 74.95 to about 83.3 mW, and the top's sign-off drop
+       from 1.391% to about 1.545% before low-Vt leakage, upsizing or hold
+       buffers, against 1.6%. Most of it lies in M8 and M9 between the fixed
+       bumps and the partitions' load nodes.
+     - high
+     - The grade's limits share the 2.4% as 0.7% in a partition and 1.7% at
+       the top. The grid is planned from the grade's placed power before
+       routing (``make power-estimate``: +12.3% and +11.5% over release
+       1.1's placements) and starts from the metal-only ECO's full V6
+       arrays (:doc:`specification`, Speed grades).
+     - the placed-power estimate in runs/018_g15_grade.rst; the grade's
+       sign-off ``ir`` at both levels and ``make GRADE=g15 flat-ir``
+   * - G2
+     - Synthesis aimed at about 613 ps would grow the partition past its
+       25,800 um2 outline goal; holding the outline gives about 65%
+       starting utilization.
+     - medium
+     - The grade keeps release 1.1's outlines (fixed die and core of the
+       partition) and aims synthesis at the period itself; its period
+       comes from Vt and repair after placement. Starting utilization
+       63.0% (release 1.1: 62.5%).
+     - the grade's floorplan check (``floorplan``) and the sign-off
+       ``goals`` on ``die_area_um2``
+   * - G3
+     - The ingest port path and the write path into the partitions were
+       expected to end about 60 ps short at 666.6 ps, with no stage to add.
+     - high
+     - Baseline timing of release 1.1's layouts at the grade's clock and
+       budgets before the grade's first placement: 1,806 endpoints fail
+       (lanes and solver at -61.8 ps; ingest -8.2 ps; no path into a
+       partition), and an unrestricted Vt swap closes all of them with
+       2.5% super-low Vt. No path needs an RTL change.
+     - runs/017_g15_baseline.rst (``make g15-baseline``)
+   * - G4
+     - The period, the partition's outside budget and the V6 arrays stood
+       in files that release 1.1's frozen build reads.
+     - high
+     - The grade's values come in as variables with release 1.1's values
+       as defaults (constraints, ``flow/grades/g15.mk``, the grade's own
+       sign-off configurations and build folder).
+     - the rebuild of release 1.1 after the change, compared with run 16
+       (runs/019_release_1_1_rebuild.rst)
+   * - G5
+     - Adding the grade to ``make check`` and ``make signoff`` would take
+       them to about 55 and 645 minutes.
+     - medium
+     - The grade's sign-off is its own target (``make signoff-g15``); CI
+       builds the grade's flow to GDS with its early runs and own checks as
+       a fourth stream.
+     - CI time in the README; the grade's sign-off run time in its run
+       record
 
 The review also worked these cases and found that they held. The limit of
 2.4% at virus power is 3% at 1.25 times the load, shared as 0.8% in a

@@ -748,6 +748,80 @@ Release 1.1 (runs/015_release_1_1.rst) signs off the partition's static
 drop ECO and the metal-only ECO's top with ``--release``; the top's drop is
 1.391% on VDD and 1.379% on VSS.
 
+Speed grades
+------------
+
+Release 1.1 runs clk at 1.35 GHz (740.7 ps) and is the default build. The
+1.5 GHz grade builds the same RTL and bench at 666.6 ps in the func and bist
+modes, as levels ``rcf_fit_g15`` and ``rcf_top_g15`` with their own locked
+limits (``signoff/rcf_fit_g15.limits.toml``, ``signoff/rcf_top_g15.limits.toml``)
+and sign-off configurations (``signoff/rcf_fit_g15.toml``,
+``signoff/rcf_top_g15.toml``). Shift, hclk and tck, the uncertainties, the
+corners, the cell ceilings, the routing layers, the cycle goals and the
+outlines are release 1.1's. The grade is a drop-in replacement: the top's
+outline and pins equal release 1.1's, and so do the cycle counts and the
+coefficient latency, since the RTL is the same.
+
+``make GRADE=g15`` builds the grade in ``build/g15`` from the settings of
+``flow/grades/g15.mk``; ``make signoff-g15`` is its whole sign-off. The
+grade's values reach the constraints as variables, which the grade's
+sign-off configurations set for each mode and ``flow/grades/g15.mk`` exports
+to the flow; each constraint file keeps release 1.1's value as its default:
+
+=======================  =======================  ============  ==========
+variable                 meaning                  release 1.1   1.5 GHz
+=======================  =======================  ============  ==========
+``RCF_CLK_PERIOD``       clk in func and bist     740.7 ps      666.6 ps
+``RCF_INGEST_BUDGET``    ingest, outside          330 ps        297.04 ps
+``RCF_RESULT_BUDGET``    results, outside         300 ps        270.04 ps
+``RCF_FIT_OUTSIDE_PCT``  partition, outside       60%           55%
+=======================  =======================  ============  ==========
+
+The renderer and the defect detector move to the grade's clock, so the
+ingest and results budgets keep the share of the cycle that 330 ps and
+300 ps are at 1.35 GHz (44.56% and 40.51%), rounded up to 10 fs so that the
+constraint is never below the limit. The AHB budget stays 1.0 ns, and shift
+mode keeps the functional budgets of the ingest and results ports.
+
+The partition's port budget is derived again at the new clock from the
+baseline timing of release 1.1's layouts at 666.6 ps
+(runs/017_g15_baseline.rst): no flat path into or out of a partition fails
+there, the worst flat path through the write port spends about 353 ps from
+the top's clock edge to the partition's pin and about 150 ps inside, and
+the partition's own sign-off at release 1.1 used its 296.3 ps inside. The
+grade gives the top 55% of the cycle outside the pins (366.6 ps) and the
+partition 45% (300.0 ps), the inside budget it had at release 1.1. The
+partition's pins stay where they are: no path report called for a move.
+
+The grade's implementation differs from release 1.1's in these settings
+alone, each in ``flow/grades/g15.mk``:
+
+- Synthesis aims at the period itself (``SYNTH_AIM = 1.0``, 666.6 ps),
+  not below it as release 1.1 does (0.92 of 740.7 ps, 681 ps), since the
+  floorplan keeps release 1.1's outline (review G2).
+- The partition's floorplan takes release 1.1's die and core
+  (174.982 x 146.178 um, core from 1.08 um) instead of sizing the core at
+  62% of the netlist; its starting utilization is 63.0%.
+- Threshold voltage: synthesis and repair use regular and low Vt as in
+  release 1.1. The routed Vt ECO (``flow/common/eco.tcl``) then swaps, on
+  every path within 20 ps of the clock at the slow corner, regular to low
+  Vt and low to super-low Vt, met or not, and spares each cell whose hold
+  slack at the fast corner is under 15 ps. The share of super-low Vt is at
+  most 32% of the cells of each level and of the die (``vt-share``).
+- The top's V6 arrays between M6 and M7 are built full, at an 80 nm cut
+  pitch, as release 1.1's metal-only ECO left them (``RCF_V6_CUT_PITCH``).
+  The grid is otherwise release 1.1's. The placed power at one activity
+  rose 12.3% in the partition and 11.5% in the top's own cells over
+  release 1.1's placements (``make power-estimate``), which puts the drop
+  at about 0.66% in the partition (0.7% allowed) and 1.65% at the top on
+  the frozen top's grid, or 1.56% with the full arrays (1.7% allowed).
+
+The grade shares the 2.4% of static drop at virus power as 0.7% in a
+partition and 1.7% at the top, since the top's part rises with the power;
+the flat drop of the die (``make GRADE=g15 flat-ir``) judges the top's
+share against 1.7%. The static drop ECO and the metal-only ECO are release
+1.1's stages; the grade runs neither unless its drop maps call for them.
+
 Control details
 ---------------
 
