@@ -19,6 +19,8 @@ TOP_LEVEL    ?= rcf_top
 GRADE_SETTINGS ?=
 GRADE_TOP_GRID_SETTINGS ?=
 GRADE_ECO_SETTINGS ?=
+GRADE_FIT_FLOORPLAN_INPUTS ?=
+GRADE_TOP_FLOORPLAN_INPUTS ?=
 
 include $(ROOT)/tools/tools.mk
 
@@ -126,7 +128,7 @@ $(FIT)/synth/rcf_fit.v: $(FIT)/synth.inputs
 	@cat $(FIT)/reports/synth_cells.rpt
 
 $(FIT)/floorplan.inputs: $(FIT)/synth/rcf_fit.v FORCE
-	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $< $(FIT_SDC_ALL) \
+	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $(GRADE_FIT_FLOORPLAN_INPUTS) $< $(FIT_SDC_ALL) \
 	  $(call common_tcl,rcf_fit,$(FLOORPLAN_TCL)) $(ROOT)/flow/rcf_fit/floorplan.tcl
 
 $(FIT)/floorplan.odb: $(FIT)/floorplan.inputs
@@ -171,7 +173,7 @@ $(TOP)/synth/rcf_top.v: $(TOP)/synth.inputs
 	@cat $(TOP)/reports/synth_cells.rpt
 
 $(TOP)/floorplan.inputs: $(TOP)/synth/rcf_top.v FORCE
-	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $(GRADE_TOP_GRID_SETTINGS) $< $(TOP_SDC_ALL) $(FIT_VIEWS) \
+	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $(GRADE_TOP_GRID_SETTINGS) $(GRADE_TOP_FLOORPLAN_INPUTS) $< $(TOP_SDC_ALL) $(FIT_VIEWS) \
 	  $(call common_tcl,rcf_top,$(FLOORPLAN_TCL)) $(ROOT)/flow/rcf_top/floorplan.tcl
 
 $(TOP)/floorplan.odb: $(TOP)/floorplan.inputs
@@ -561,6 +563,10 @@ own-checks: route
 	@$(RUN_CHECK) scan-ports python3 $(ROOT)/scripts/scan_ports.py $(TOP)/eco.v --block $(FIT)/eco.v
 	@$(RUN_CHECK) bumps python3 $(ROOT)/scripts/flat_ir.py bumps $(TOP_COMMON_TOML) $(TOP)/power_sources.toml
 	@$(RUN_CHECK) vt-share python3 $(ROOT)/scripts/vt_share.py $(FIT)/eco.def $(TOP)/eco.def
+	@$(if $(RCF_FIT_PIN_PLAN),$(RUN_CHECK) pins-fit python3 $(ROOT)/scripts/pin_plan.py check $(RCF_FIT_PIN_PLAN) \
+	  $(FIT)/routed_views/rcf_fit.lef,true)
+	@$(if $(RCF_TOP_PIN_PLAN),$(RUN_CHECK) pins-top python3 $(ROOT)/scripts/pin_plan.py check $(RCF_TOP_PIN_PLAN) \
+	  $(TOP)/routed_views/rcf_top.lef,true)
 	@$(RUN_CHECK) xcheck-reset env XCHECK_DIR=$(BUILD)/xcheck $(ROOT)/scripts/xcheck_reset.sh
 
 # Routed netlists against the RTL, one check a level

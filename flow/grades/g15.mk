@@ -61,3 +61,12 @@ TOP_COMMON_TOML   := $(ROOT)/signoff/rcf_top_g15.common.toml
 FLAT_IR_TOP_LIMIT := 1.7
 HANDOFF_FIT_DB     = $(FIT)/eco.odb
 HANDOFF_TOP_DB     = $(TOP)/eco.odb
+
+# Pins: both levels keep release 1.1's, so that the grade's abstract is a
+# drop-in replacement. The plans are generated from run 16's floorplan DEFs
+# by scripts/pin_plan.py; make own-checks compares the routed abstracts'
+# outline and pins with release 1.1's (pins).
+export RCF_FIT_PIN_PLAN := $(ROOT)/flow/grades/g15_rcf_fit_pins.tcl
+export RCF_TOP_PIN_PLAN := $(ROOT)/flow/grades/g15_rcf_top_pins.tcl
+GRADE_FIT_FLOORPLAN_INPUTS := $(RCF_FIT_PIN_PLAN)
+GRADE_TOP_FLOORPLAN_INPUTS := $(RCF_TOP_PIN_PLAN)

@@ -192,7 +192,14 @@ foreach port [concat [all_inputs] [all_outputs]] {
 set_io_pin_constraint -pin_names $north_names \
   -region "$pin_edge:[expr {$die_y1 - $north_end_length}]-$die_y1"
 set_io_pin_constraint -pin_names $other_names -region "$pin_edge:*"
-place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# A speed grade places every pin where release 1.1 has it (a pin plan)
+set pin_plan [flow_setting RCF_FIT_PIN_PLAN none]
+if {$pin_plan eq "none"} {
+  place_pins -hor_layers $pin_layer -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+} else {
+  source $pin_plan
+  puts "floorplan: pins from $pin_plan"
+}
 
 save_stage floorplan
 write_stage_report floorplan

@@ -138,7 +138,14 @@ set_io_pin_constraint -pin_names $west_names -region "left:$channel_low-$channel
 set_io_pin_constraint -pin_names $east_names -region "right:$channel_low-$channel_high"
 set_io_pin_constraint -pin_names $south_names \
   -region "bottom:[expr {$part_width + 1.0}]-[expr {$die_width - $part_width - 1.0}]"
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -min_distance 1 -min_distance_in_tracks
+# A speed grade places every pin where release 1.1 has it (a pin plan)
+set pin_plan [flow_setting RCF_TOP_PIN_PLAN none]
+if {$pin_plan eq "none"} {
+  place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers -min_distance 1 -min_distance_in_tracks
+} else {
+  source $pin_plan
+  puts "floorplan: pins from $pin_plan"
+}
 
 # Swap in scan flops
 swap_scan_flops $scan_enable $scan_exclude

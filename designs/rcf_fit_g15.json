@@ -1,0 +1,102 @@
+{
+  "top": "rcf_fit",
+  "files": [
+    "rtl/common/rcf_clock_gate.sv",
+    "rtl/common/rcf_mbist.sv",
+    "rtl/common/rcf_sram_256x128.sv",
+    "rtl/common/rcf_sram_256x32.sv",
+    "rtl/fit/rcf_bank_array.sv",
+    "rtl/fit/rcf_lane.sv",
+    "rtl/fit/rcf_lane_class_sum.sv",
+    "rtl/fit/rcf_lane_clip.sv",
+    "rtl/fit/rcf_lane_conv.sv",
+    "rtl/fit/rcf_lane_csa_tree.sv",
+    "rtl/fit/rcf_lane_mac.sv",
+    "rtl/fit/rcf_lane_madd.sv",
+    "rtl/fit/rcf_lane_rows.sv",
+    "rtl/fit/rcf_lane_square_rows.sv",
+    "rtl/fit/rcf_lane_sum.sv",
+    "rtl/fit/rcf_sweep_ctrl.sv",
+    "rtl/fit/rcf_window.sv",
+    "rtl/fit/rcf_write_port.sv",
+    "rtl/fit/rcf_fit.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.6666,
+      "target_ns": 0.6666
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "rcf_tb",
+    "files": [
+      "rtl/top/rcf_ahb_slave.sv",
+      "rtl/top/rcf_coef_broadcast.sv",
+      "rtl/top/rcf_fp_mac.sv",
+      "rtl/top/rcf_ingest.sv",
+      "rtl/top/rcf_kernel_table.sv",
+      "rtl/top/rcf_param_convert.sv",
+      "rtl/top/rcf_reduce.sv",
+      "rtl/top/rcf_regs.sv",
+      "rtl/top/rcf_results.sv",
+      "rtl/top/rcf_rsqrt.sv",
+      "rtl/top/rcf_sequencer.sv",
+      "rtl/top/rcf_solve_program.sv",
+      "rtl/top/rcf_solver.sv",
+      "rtl/top/rcf_tap.sv",
+      "rtl/top/rcf_top.sv",
+      "tb/rcf_tb_mode.sv",
+      "tb/cells/ICGx1_ASAP7_75t_R.sv",
+      "tb/cells/AO22x1_ASAP7_75t_R.sv",
+      "tb/rcf_stream_check.sv",
+      "tb/rcf_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_fit0",
+    "plusargs": [
+      "+test=virus",
+      "+test=random +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=ahb",
+      "+test=bist",
+      "+test=reset_core",
+      "+test=reset_ahb",
+      "+test=reset_all +seed=3",
+      "+test=singular",
+      "+test=width",
+      "+test=restart",
+      "+test=params"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rcf_model.py",
+  "macros": [
+    "fakeram7_256x32",
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rcf_fit/setup.tcl",
+    "sdc": [
+      "constraints/rcf_fit/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
