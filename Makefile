@@ -224,11 +224,15 @@ $(FIT)/cts.odb: $(FIT)/cts.inputs
 
 $(FIT)/route.inputs: $(FIT)/cts.odb FORCE
 	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $< $(FIT_SDC_ALL) $(PLACE_HOOKS) $(PNR_HOOK_ROUTE) \
-	  $(call common_tcl,rcf_fit,$(ROUTE_TCL)) $(ROOT)/flow/rcf_fit/route.tcl
+	  $(call common_tcl,rcf_fit,$(ROUTE_TCL)) $(ROOT)/flow/rcf_fit/route.tcl \
+	  $(if $(RCF_FIT_ROUTE_HOLD_MARGIN),-s "RCF_FIT_ROUTE_HOLD_MARGIN=$(RCF_FIT_ROUTE_HOLD_MARGIN)" $(ROOT)/flow/common/hold_eco.tcl)
 
+# A speed grade may repair hold once more on the routed partition
 $(FIT)/route.odb: $(FIT)/route.inputs
 	$(call run_stage,route,$(FIT),env $(call pnr_env,rcf_fit,$(FIT),$(FIT_SDC)) \
 	  $(PNR_RUN) $(ROOT)/flow/rcf_fit/route.tcl)
+	$(if $(RCF_FIT_ROUTE_HOLD_MARGIN),$(call run_stage,route_hold,$(FIT),env $(call pnr_env,rcf_fit,$(FIT),$(FIT_SDC)) \
+	  ROUTE_HOLD_MARGIN=$(RCF_FIT_ROUTE_HOLD_MARGIN) $(PNR_RUN) $(ROOT)/flow/common/hold_eco.tcl))
 
 $(FIT)/gds.inputs: $(FIT)/eco.odb FORCE
 	@$(ROOT)/scripts/stamp.sh $@ $(FIT)/eco.def $(GDS_SCRIPT) $(GDS_TECH) $(CELL_GDS) $(SRAM_GDS)
@@ -555,7 +559,8 @@ signoff-early-%:
 own-checks: route
 	@$(RUN_CHECK) floorplan python3 $(ROOT)/scripts/check_floorplan.py --build $(BUILD)
 	@$(RUN_CHECK) route-fit python3 $(ROOT)/scripts/route_check.py $(FIT_LEVEL) $(ROOT)/signoff/pending \
-	  $(FIT)/reports/eco_corners.rpt --counts $(FIT)/reports/route_corners.rpt
+	  $(FIT)/reports/eco_corners.rpt --counts $(FIT)/reports/route_corners.rpt \
+	  $(if $(RCF_FIT_ROUTE_HOLD_MARGIN),--counts $(FIT)/reports/route_hold_corners.rpt)
 	@$(RUN_CHECK) route-top python3 $(ROOT)/scripts/route_check.py $(TOP_LEVEL) $(ROOT)/signoff/pending \
 	  $(TOP)/reports/eco_corners.rpt $(TOP)/reports/route_shift_corners.rpt --counts $(TOP)/reports/route_corners.rpt
 	@$(RUN_CHECK) flat-timing python3 $(ROOT)/scripts/flat_check.py $(TOP)/reports

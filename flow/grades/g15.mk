@@ -70,3 +70,9 @@ export RCF_FIT_PIN_PLAN := $(ROOT)/flow/grades/g15_rcf_fit_pins.tcl
 export RCF_TOP_PIN_PLAN := $(ROOT)/flow/grades/g15_rcf_top_pins.tcl
 GRADE_FIT_FLOORPLAN_INPUTS := $(RCF_FIT_PIN_PLAN)
 GRADE_TOP_FLOORPLAN_INPUTS := $(RCF_TOP_PIN_PLAN)
+
+# Hold ECO on the routed partition: its repair at global route ended within
+# 10 ps of hold at the write port's inputs (RSZ-0064), and detailed routing
+# left +1.7 ps at the fast corner; sign-off reads hold about 1.5 ps lower
+# than the flow (runs/018_g15_grade.rst)
+RCF_FIT_ROUTE_HOLD_MARGIN := 10
