@@ -20,6 +20,8 @@ GRADE_SETTINGS ?=
 GRADE_TOP_GRID_SETTINGS ?=
 GRADE_ECO_SETTINGS ?=
 GRADE_FIT_FLOORPLAN_INPUTS ?=
+GRADE_TOP_ECO_SETTINGS ?=
+GRADE_TOP_ECO_ENV ?=
 GRADE_TOP_FLOORPLAN_INPUTS ?=
 
 include $(ROOT)/tools/tools.mk
@@ -309,11 +311,11 @@ $(FIT)/eco.odb: $(FIT)/eco.inputs
 	  $(PNR_RUN) $(ROOT)/flow/common/eco.tcl)
 
 $(TOP)/eco.inputs: $(TOP)/route.odb FORCE
-	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $(ECO_SETTINGS) $(TOP)/route.def $(TOP)/route.spef \
+	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $(ECO_SETTINGS) $(GRADE_TOP_ECO_SETTINGS) $(TOP)/route.def $(TOP)/route.spef \
 	  $(FIT_ROUTED_VIEWS) $(TOP_SDC_ALL) $(call common_tcl,rcf_top,kit reports corners eco)
 
 $(TOP)/eco.odb: $(TOP)/eco.inputs
-	$(call run_stage,eco,$(TOP),env $(call pnr_env,rcf_top,$(TOP),$(TOP_SDC)) $(ECO_ENV) \
+	$(call run_stage,eco,$(TOP),env $(call pnr_env,rcf_top,$(TOP),$(TOP_SDC)) $(ECO_ENV) $(GRADE_TOP_ECO_ENV) \
 	  BLOCK_DIR=$(FIT)/routed_views $(PNR_RUN) $(ROOT)/flow/common/eco.tcl)
 
 # Hand-off views of the routed top, one session a corner

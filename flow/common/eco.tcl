@@ -46,12 +46,16 @@ proc hold_slack_of {name} {
 set block [ord::get_db_block]
 set db [ord::get_db]
 set swapped {}
-proc swap_near_paths {from to slack_max} {
-  global block db swapped hold_guard
+# A speed grade may swap the ports' own buffers too (ECO_SWAP_PORT_BUFFERS):
+# they are kept from repair, which would take them out, and a twin keeps them.
+set port_buffers [expr {[flow_setting ECO_SWAP_PORT_BUFFERS 0] == 1}]
+proc swap_near_paths {from to slack_max {ends_at {}}} {
+  global block db swapped hold_guard port_buffers
   set done {}
+  set to_pins [expr {[llength $ends_at] > 0 ? [list -to $ends_at] : {}}]
   for {set round 1} {$round <= 20} {incr round} {
     set ends [find_timing_paths -path_delay max -corner slow -slack_max $slack_max \
-      -group_path_count 500 -endpoint_path_count 1]
+      -group_path_count 500 -endpoint_path_count 1 {*}$to_pins]
     if {[llength $ends] == 0} {
       break
     }
@@ -65,7 +69,7 @@ proc swap_near_paths {from to slack_max} {
         }
         set master [[$inst getMaster] getName]
         if {![regexp "^(.*)_ASAP7_75t_${from}\$" $master -> base] || [regexp {^(DFF|SDF|ICG|DHL|DLL|TAP|FILL|DECAP)} $base]
-            || [string match clk* $name] || [$inst isDoNotTouch]} {
+            || [string match clk* $name] || ([$inst isDoNotTouch] && !([string match port_buffer* $name] && $port_buffers))} {
           continue
         }
         set twin [$db findMaster ${base}_ASAP7_75t_$to]
@@ -76,7 +80,13 @@ proc swap_near_paths {from to slack_max} {
           dict set done $name $master
           continue
         }
-        $inst swapMaster $twin
+        if {[$inst isDoNotTouch]} {
+          $inst setDoNotTouch 0
+          $inst swapMaster $twin
+          $inst setDoNotTouch 1
+        } else {
+          $inst swapMaster $twin
+        }
         dict set done $name $master
         if {![dict exists $swapped $name]} {
           dict set swapped $name $master
@@ -91,9 +101,22 @@ proc swap_near_paths {from to slack_max} {
     }
   }
 }
+# A speed grade may take the second pass on every path within the margin,
+# met or not (ECO_FAST_PASS = near); release 1.1 takes it only on a miss.
+set fast_pass [flow_setting ECO_FAST_PASS failing]
 swap_near_paths R L $margin
-if {$fast_vt ne "none" && [worst_slack -max -corner slow] < 0.0} {
+if {$fast_vt ne "none" && ([worst_slack -max -corner slow] < 0.0 || $fast_pass eq "near")} {
   swap_near_paths L $fast_vt $margin
+}
+
+# A speed grade may give the paths to the output ports a margin of their own
+# (ECO_OUTPUT_MARGIN, ps): the die's flat timing counts their budget from
+# the mean clock arrival over all registers, partitions' included, which lies
+# below the top's own.
+set output_margin [flow_setting ECO_OUTPUT_MARGIN none]
+if {$output_margin ne "none" && $fast_vt ne "none"} {
+  swap_near_paths R L $output_margin [all_outputs]
+  swap_near_paths L $fast_vt $output_margin [all_outputs]
 }
 
 # Check both corners after the swaps

@@ -76,3 +76,13 @@ GRADE_TOP_FLOORPLAN_INPUTS := $(RCF_TOP_PIN_PLAN)
 # left +1.7 ps at the fast corner; sign-off reads hold about 1.5 ps lower
 # than the flow (runs/018_g15_grade.rst)
 RCF_FIT_ROUTE_HOLD_MARGIN := 10
+
+# The top's Vt ECO swaps the output ports' own buffers too: the die's flat
+# timing reads the results outputs about 20 ps tighter than the top alone,
+# and their buffers are kept from repair (runs/018_g15_grade.rst)
+# The flat timing's reference for the top's ports lies about 60 ps below the
+# top's own at the slow corner (the partitions' registers are clocked
+# earlier than the spine's), so the paths to the output ports get a margin
+# of 90 ps in the top's ECO.
+GRADE_TOP_ECO_ENV      := ECO_SWAP_PORT_BUFFERS=1 ECO_OUTPUT_MARGIN=90
+GRADE_TOP_ECO_SETTINGS := -s "GRADE_TOP_ECO_ENV=$(GRADE_TOP_ECO_ENV)"
