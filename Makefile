@@ -273,7 +273,8 @@ $(TOP)/cts.odb: $(TOP)/cts.inputs
 
 $(TOP)/route.inputs: $(TOP)/cts.odb FORCE
 	@$(ROOT)/scripts/stamp.sh $@ $(FLOW_SETTINGS) $< $(TOP_SDC_ALL) $(FIT_ROUTED_VIEWS) $(PLACE_HOOKS) $(PNR_HOOK_ROUTE) \
-	  $(call common_tcl,rcf_top,$(ROUTE_TCL)) $(ROOT)/flow/rcf_top/route.tcl $(ROOT)/flow/rcf_top/shift_hold.tcl
+	  $(call common_tcl,rcf_top,$(ROUTE_TCL)) $(ROOT)/flow/rcf_top/route.tcl $(ROOT)/flow/rcf_top/shift_hold.tcl \
+	  $(if $(RCF_TOP_ROUTE_HOLD_MARGIN),-s "RCF_TOP_ROUTE_HOLD_MARGIN=$(RCF_TOP_ROUTE_HOLD_MARGIN)" $(ROOT)/flow/common/hold_eco.tcl)
 
 # Hold between clk and hclk is repaired last, with the shift constraints
 $(TOP)/route.odb: $(TOP)/route.inputs
@@ -281,6 +282,8 @@ $(TOP)/route.odb: $(TOP)/route.inputs
 	  BLOCK_DIR=$(FIT)/routed_views $(PNR_RUN) $(ROOT)/flow/rcf_top/route.tcl)
 	$(call run_stage,route_shift,$(TOP),env $(call pnr_env,rcf_top,$(TOP),$(TOP_SHIFT_SDC)) \
 	  BLOCK_DIR=$(FIT)/routed_views $(PNR_RUN) $(ROOT)/flow/rcf_top/shift_hold.tcl)
+	$(if $(RCF_TOP_ROUTE_HOLD_MARGIN),$(call run_stage,route_hold,$(TOP),env $(call pnr_env,rcf_top,$(TOP),$(TOP_SDC)) \
+	  BLOCK_DIR=$(FIT)/routed_views ROUTE_HOLD_MARGIN=$(RCF_TOP_ROUTE_HOLD_MARGIN) $(PNR_RUN) $(ROOT)/flow/common/hold_eco.tcl))
 
 # Threshold-voltage ECO on each routed level
 # The second pass may take cells of still failing paths to super-low Vt.
@@ -564,7 +567,8 @@ own-checks: route
 	  $(FIT)/reports/eco_corners.rpt --counts $(FIT)/reports/route_corners.rpt \
 	  $(if $(RCF_FIT_ROUTE_HOLD_MARGIN),--counts $(FIT)/reports/route_hold_corners.rpt)
 	@$(RUN_CHECK) route-top python3 $(ROOT)/scripts/route_check.py $(TOP_LEVEL) $(ROOT)/signoff/pending \
-	  $(TOP)/reports/eco_corners.rpt $(TOP)/reports/route_shift_corners.rpt --counts $(TOP)/reports/route_corners.rpt
+	  $(TOP)/reports/eco_corners.rpt $(TOP)/reports/route_shift_corners.rpt --counts $(TOP)/reports/route_corners.rpt \
+	  $(if $(RCF_TOP_ROUTE_HOLD_MARGIN),--counts $(TOP)/reports/route_hold_corners.rpt)
 	@$(RUN_CHECK) flat-timing python3 $(ROOT)/scripts/flat_check.py $(TOP)/reports
 	@$(RUN_CHECK) coef-latency python3 $(ROOT)/scripts/coef_latency.py $(TOP)/eco.v $(FIT)/eco.v
 	@$(RUN_CHECK) scan-ports python3 $(ROOT)/scripts/scan_ports.py $(TOP)/eco.v --block $(FIT)/eco.v

@@ -119,6 +119,42 @@ if {$output_margin ne "none" && $fast_vt ne "none"} {
   swap_near_paths L $fast_vt $output_margin [all_outputs]
 }
 
+# Give back the swaps on hold paths that fell below a floor
+# A guard reads one cell at a time, so several swaps on one path can add up.
+# With ECO_HOLD_FLOOR (ps), every swapped cell on a path whose hold slack at
+# either corner is below the floor goes back to its first master, in rounds.
+set hold_floor [flow_setting ECO_HOLD_FLOOR none]
+if {$hold_floor ne "none"} {
+  for {set round 1} {$round <= 5} {incr round} {
+    set reverted 0
+    set ends [find_timing_paths -path_delay min -slack_max $hold_floor -group_path_count 1000 -endpoint_path_count 1]
+    foreach end $ends {
+      foreach pin [[$end path] pins] {
+        set name [get_full_name [$pin instance]]
+        if {![dict exists $swapped $name]} {
+          continue
+        }
+        set inst [$block findInst $name]
+        set first [$db findMaster [dict get $swapped $name]]
+        if {$inst eq "NULL" || $first eq "NULL" || [[$inst getMaster] getName] eq [$first getName]} {
+          continue
+        }
+        set keep [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $first
+        $inst setDoNotTouch $keep
+        dict unset swapped $name
+        incr reverted
+      }
+    }
+    puts [format "eco: hold floor %.1f ps, round %d, %d endpoints below it, %d swaps given back, hold WNS %.1f ps, setup WNS %.1f ps" \
+      $hold_floor $round [llength $ends] $reverted [worst_slack -min] [worst_slack -max -corner slow]]
+    if {$reverted == 0} {
+      break
+    }
+  }
+}
+
 # Check both corners after the swaps
 set setup [worst_slack -max -corner slow]
 set hold [worst_slack -min -corner fast]

@@ -42,7 +42,11 @@ export ECO_HOLD_GUARD := 15
 export ECO_FAST_PASS  := near
 ECO_SETUP_MARGIN      := 30
 GRADE_SETTINGS += -s "ECO_HOLD_GUARD=$(ECO_HOLD_GUARD)"
-GRADE_ECO_SETTINGS := -s "ECO_FAST_PASS=$(ECO_FAST_PASS)"
+GRADE_ECO_SETTINGS := -s "ECO_FAST_PASS=$(ECO_FAST_PASS)" -s "ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR)"
+# Swaps add up along a path, which the guard reads one cell at a time: every
+# swap on a path whose hold slack ends below 8 ps at either corner is given
+# back (the top's ingest inputs fell to +1.4 ps at the slow corner)
+export ECO_HOLD_FLOOR := 8
 
 # Power grid (review G1)
 # Placed power at one activity rose 12.3% in the partition and 11.5% in the
@@ -86,3 +90,7 @@ RCF_FIT_ROUTE_HOLD_MARGIN := 10
 # of 90 ps in the top's ECO.
 GRADE_TOP_ECO_ENV      := ECO_SWAP_PORT_BUFFERS=1 ECO_OUTPUT_MARGIN=90
 GRADE_TOP_ECO_SETTINGS := -s "GRADE_TOP_ECO_ENV=$(GRADE_TOP_ECO_ENV)"
+# The same at the top, after its shift-mode hold repair: the ingest inputs'
+# registers, clocked about 90 ps after the top's mean at the west edge,
+# ended routing at +1.4 ps of hold at the slow corner
+RCF_TOP_ROUTE_HOLD_MARGIN := 10
