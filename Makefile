@@ -22,6 +22,8 @@ GRADE_ECO_SETTINGS ?=
 GRADE_FIT_FLOORPLAN_INPUTS ?=
 GRADE_TOP_ECO_SETTINGS ?=
 GRADE_TOP_ECO_ENV ?=
+FIT_GDS_EXTRA ?=
+FIT_LEF_EXTRA ?=
 GRADE_TOP_FLOORPLAN_INPUTS ?=
 
 include $(ROOT)/tools/tools.mk
@@ -236,13 +238,15 @@ $(FIT)/route.odb: $(FIT)/route.inputs
 	$(if $(RCF_FIT_ROUTE_HOLD_MARGIN),$(call run_stage,route_hold,$(FIT),env $(call pnr_env,rcf_fit,$(FIT),$(FIT_SDC)) \
 	  ROUTE_HOLD_MARGIN=$(RCF_FIT_ROUTE_HOLD_MARGIN) $(PNR_RUN) $(ROOT)/flow/common/hold_eco.tcl))
 
+# A speed grade's partition has super-low-Vt cells from its Vt ECO
+# (FIT_GDS_EXTRA and FIT_LEF_EXTRA)
 $(FIT)/gds.inputs: $(FIT)/eco.odb FORCE
-	@$(ROOT)/scripts/stamp.sh $@ $(FIT)/eco.def $(GDS_SCRIPT) $(GDS_TECH) $(CELL_GDS) $(SRAM_GDS)
+	@$(ROOT)/scripts/stamp.sh $@ $(FIT)/eco.def $(GDS_SCRIPT) $(GDS_TECH) $(CELL_GDS) $(FIT_GDS_EXTRA) $(SRAM_GDS)
 
 $(FIT)/rcf_fit.gds: $(FIT)/gds.inputs
 	$(call run_stage,gds,$(FIT),$(GDS_RUN) --def $(FIT)/eco.def --out $@ --tech $(GDS_TECH) \
-	  $(foreach f,$(TECH_LEF) $(CELL_LEFS) $(SRAM_LEFS),--lef $(f)) \
-	  $(foreach f,$(CELL_GDS) $(SRAM_GDS),--gds $(f)) --allow-empty 'fakeram.*')
+	  $(foreach f,$(TECH_LEF) $(CELL_LEFS) $(FIT_LEF_EXTRA) $(SRAM_LEFS),--lef $(f)) \
+	  $(foreach f,$(CELL_GDS) $(FIT_GDS_EXTRA) $(SRAM_GDS),--gds $(f)) --allow-empty 'fakeram.*')
 
 # Views of the routed partition, one session a corner, for the top's tree
 $(FIT)/routed_views.inputs: $(FIT)/eco.odb FORCE

@@ -27,6 +27,13 @@ foreach corner $corners {
     [worst_slack -min -corner $corner] $corner [worst_slack -max -corner $corner]]
 }
 
+# Buffer every output port whose net also meets logic
+# Sign-off fails a port that meets logic with no buffer between; the
+# partition's flow lets a chain's last flop drive its scan output and logic
+# together, which the grade's chain order gave one port.
+set ::port_loads_need_buffer 1
+puts "hold_eco: [buffer_bare_ports BUFx2_ASAP7_75t_R] ports buffered"
+
 # Repair hold on the routed layout and route the changes
 # The repair can leave endpoints below the margin (RSZ-0064); each of those
 # then gets a buffer of its own in front of its pin, in up to three rounds.

@@ -94,3 +94,8 @@ GRADE_TOP_ECO_SETTINGS := -s "GRADE_TOP_ECO_ENV=$(GRADE_TOP_ECO_ENV)"
 # registers, clocked about 90 ps after the top's mean at the west edge,
 # ended routing at +1.4 ps of hold at the slow corner
 RCF_TOP_ROUTE_HOLD_MARGIN := 10
+
+# The partition's GDS merge takes the super-low-Vt cells' layouts too, which
+# its Vt ECO uses
+FIT_GDS_EXTRA = $(ECO_FAST_GDS)
+FIT_LEF_EXTRA = $(ECO_FAST_LEF)
