@@ -29,6 +29,21 @@ rcf_fit_eco,setup_slack_ns,9.6e-05
 rcf_fit_eco,synth_cells,72396
 rcf_fit_eco,timed_endpoints,58485
 rcf_fit_eco,wire_length_um,393200
+rcf_fit_g15,bench_iteration_cycles,2255
+rcf_fit_g15,bench_load_cycles,3135
+rcf_fit_g15,bench_tile_cycles,12168
+rcf_fit_g15,cell_area_um2,12106.2
+rcf_fit_g15,core_area_um2,24867.6
+rcf_fit_g15,die_area_um2,25578.5
+rcf_fit_g15,excepted_endpoints,0
+rcf_fit_g15,exceptions,7
+rcf_fit_g15,hold_slack_ns,0.012254
+rcf_fit_g15,period_ns,0.6666
+rcf_fit_g15,power_mw,84.6169
+rcf_fit_g15,setup_slack_ns,0.011965
+rcf_fit_g15,synth_cells,73780
+rcf_fit_g15,timed_endpoints,58485
+rcf_fit_g15,wire_length_um,412108
 rcf_top,bench_iteration_cycles,2255
 rcf_top,bench_load_cycles,3135
 rcf_top,bench_tile_cycles,12168
