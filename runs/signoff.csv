@@ -76,6 +76,22 @@ rcf_top_eco,setup_slack_ns,0.013618
 rcf_top_eco,synth_cells,28008
 rcf_top_eco,timed_endpoints,46882
 rcf_top_eco,wire_length_um,450839
+rcf_top_g15,bench_iteration_cycles,2255
+rcf_top_g15,bench_load_cycles,3135
+rcf_top_g15,bench_tile_cycles,12168
+rcf_top_g15,cell_area_um2,5824.49
+rcf_top_g15,core_area_um2,136516
+rcf_top_g15,die_area_um2,138150
+rcf_top_g15,excepted_endpoints,6994
+rcf_top_g15,exceptions,23
+rcf_top_g15,hold_slack_ns,0.011876
+rcf_top_g15,max_delays_ns,12.6666
+rcf_top_g15,period_ns,0.6666
+rcf_top_g15,power_mw,358.115
+rcf_top_g15,setup_slack_ns,0.009842
+rcf_top_g15,synth_cells,28164
+rcf_top_g15,timed_endpoints,46882
+rcf_top_g15,wire_length_um,457049
 rcf_top_metal_eco,bench_iteration_cycles,2255
 rcf_top_metal_eco,bench_load_cycles,3135
 rcf_top_metal_eco,bench_tile_cycles,12168
