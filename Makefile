@@ -23,6 +23,7 @@ GRADE_FIT_FLOORPLAN_INPUTS ?=
 GRADE_TOP_ECO_SETTINGS ?=
 GRADE_TOP_ECO_ENV ?=
 FIT_GDS_EXTRA ?=
+FIT_PICTURE_ENV ?=
 FIT_LEF_EXTRA ?=
 GRADE_TOP_FLOORPLAN_INPUTS ?=
 
@@ -379,7 +380,7 @@ gds: gds-fit gds-top
 pictures: picture-fit picture-top
 picture-fit: $(FIT)/place.odb $(FIT)/eco.odb
 	$(call run_stage,picture,$(FIT),env LEVEL=rcf_fit LEVEL_DIR=$(FIT) $(VIEWER_RUN) $(ROOT)/flow/common/picture.tcl)
-	$(call run_stage,picture_eco,$(FIT),env LEVEL=rcf_fit LEVEL_DIR=$(FIT) PICTURE_STAGE=eco \
+	$(call run_stage,picture_eco,$(FIT),env LEVEL=rcf_fit LEVEL_DIR=$(FIT) PICTURE_STAGE=eco $(FIT_PICTURE_ENV) \
 	  $(VIEWER_RUN) $(ROOT)/flow/common/picture.tcl)
 picture-top: $(TOP)/place.odb $(TOP)/eco.odb
 	$(call run_stage,picture,$(TOP),env LEVEL=rcf_top LEVEL_DIR=$(TOP) BLOCK_DIR=$(FIT)/views \

@@ -99,3 +99,5 @@ RCF_TOP_ROUTE_HOLD_MARGIN := 10
 # its Vt ECO uses
 FIT_GDS_EXTRA = $(ECO_FAST_GDS)
 FIT_LEF_EXTRA = $(ECO_FAST_LEF)
+# and so does the picture of its routed layout
+FIT_PICTURE_ENV = ECO_FAST_LEF=$(ECO_FAST_LEF)
