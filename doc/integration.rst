@@ -393,6 +393,46 @@ die, flat            ``runs/die_flat_ir_vdd.png``,  ``runs/die_flat_ir_eco_vdd.p
                      ``runs/die_flat_ir_vss.png``   ``runs/die_flat_ir_eco_vss.png``   ``runs/die_flat_ir_metal_eco_vss.png``
 ===================  =============================  =================================  =======================================
 
+1.5 GHz grade
+-------------
+
+The 1.5 GHz grade (``rcf_top_g15`` with ``rcf_fit_g15`` under it) is the
+same RTL built again for clk at 666.6 ps; release 1.1 stays the default
+build. ``make GRADE=g15 handoff`` writes its views to
+``build/g15/handoff/`` in the same form as release 1.1's. What differs for
+integration (runs/018_g15_grade.rst):
+
+- Clock: clk at 666.6 ps in func and bist mode, with the same uncertainty
+  (22 ps setup, 8 ps hold) and derates; shift mode, hclk and tck as
+  release 1.1.
+- Port budgets: the ingest ports leave 297.04 ps outside and the results
+  ports 270.04 ps, the same shares of the cycle (44.56% and 40.51%) as
+  330 ps and 300 ps at 740.7 ps; the AHB ports 1.0 ns as before. Shift mode
+  keeps the functional budgets of the ingest and results ports. Inside, the
+  partition keeps 45% of the cycle at its pins (release 1.1: 40%).
+- Outline and pins: the abstract's outline and every signal pin (layer and
+  shape) equal release 1.1's; ``scripts/pin_plan.py check`` holds the
+  grade's hand-off LEF to release 1.1's pins, and release 1.1's LEF passes
+  the same check. The bumps and their positions are the same.
+- Power at the virus workload: a partition draws 84.6 mW (release 1.1:
+  74.95 mW); the whole die 358.12 mW (317.26 mW).
+- Static drop at virus power: the grade shares the 2.4% as 0.7% in a
+  partition and 1.7% at the top. The partition's own drop is 0.564% (VDD)
+  and 0.608% (VSS), the top's 1.570% and 1.556%, each at a partition's load
+  node as in release 1.1. The top's V6 arrays over the partitions are full
+  (5 x 7 cuts) from the floorplan on. The die's flat drop
+  (``make GRADE=g15 flat-ir``) is 1.01% (VDD) and 1.07% (VSS) against
+  2.4%, the top's share of it 0.86% and 1.02% against 1.7%.
+- Threshold voltage: super-low-Vt cells are 2.9% of the partition's cells,
+  5.1% of the top's own and 3.1% over the die (release 1.1: none), low-Vt
+  cells 63.9%, 35.3% and 60.9%. At the typical corner the cells' leakage is
+  0.090 mW a partition, against 0.045 mW at release 1.1; the memories
+  leak 1.29 mW a partition either way.
+- Hold: the grade adds a hold ECO on each routed level, and its Vt ECO
+  gives back swaps on hold paths below 8 ps. The hand-off views' hold at
+  the fast corner is +11.7 ps in the partition and +12.0 ps at the top
+  (``make GRADE=g15 handoff-check``).
+
 Hand-off views
 --------------
 

@@ -802,12 +802,26 @@ alone, each in ``flow/grades/g15.mk``:
 - The partition's floorplan takes release 1.1's die and core
   (174.982 x 146.178 um, core from 1.08 um) instead of sizing the core at
   62% of the netlist; its starting utilization is 63.0%.
+- Pins: both levels place every signal pin where release 1.1 has it, from
+  pin plans generated from release 1.1's floorplans
+  (``flow/grades/g15_rcf_*_pins.tcl``, ``scripts/pin_plan.py``); the own
+  checks ``pins-fit`` and ``pins-top`` hold each routed abstract to them.
+- Hold: after routing (and, at the top, after the shift-mode hold repair) a
+  hold ECO (``flow/common/hold_eco.tcl``) buffers every output port whose
+  net also meets logic, repairs hold to 10 ps at both corners, gives each
+  endpoint that the repair leaves below that a buffer of its own, and
+  routes the changes incrementally.
 - Threshold voltage: synthesis and repair use regular and low Vt as in
   release 1.1. The routed Vt ECO (``flow/common/eco.tcl``) then swaps, on
-  every path within 20 ps of the clock at the slow corner, regular to low
-  Vt and low to super-low Vt, met or not, and spares each cell whose hold
-  slack at the fast corner is under 15 ps. The share of super-low Vt is at
-  most 32% of the cells of each level and of the die (``vt-share``).
+  every path within 30 ps of the clock at the slow corner, regular to low
+  Vt and low to super-low Vt, met or not; it spares each cell whose hold
+  slack at the fast corner is under 15 ps and gives back every swap on a
+  hold path that ends below 8 ps. At the top it also swaps the ports' own
+  buffers and takes the paths to the output ports within 90 ps, since the
+  die's flat timing counts their budget from the mean clock arrival over
+  all registers, which the partitions' earlier clock puts about 60 ps
+  below the top's own. The share of super-low Vt is at most 32% of the
+  cells of each level and of the die (``vt-share``).
 - The top's V6 arrays between M6 and M7 are built full, at an 80 nm cut
   pitch, as release 1.1's metal-only ECO left them (``RCF_V6_CUT_PITCH``).
   The grid is otherwise release 1.1's. The placed power at one activity
@@ -820,7 +834,15 @@ The grade shares the 2.4% of static drop at virus power as 0.7% in a
 partition and 1.7% at the top, since the top's part rises with the power;
 the flat drop of the die (``make GRADE=g15 flat-ir``) judges the top's
 share against 1.7%. The static drop ECO and the metal-only ECO are release
-1.1's stages; the grade runs neither unless its drop maps call for them.
+1.1's stages. The grade's top builds the metal-only ECO's arrays from the
+start, and its worst drop lies at the partitions' load nodes, which the
+static drop ECO over the top's own cells does not reach, so neither top
+stage would lower it. The partition's static drop ECO was not run on the
+grade (runs/018_g15_grade.rst).
+
+The grade's design files ``designs/rcf_fit_g15.json`` and
+``designs/rcf_top_g15.json`` are release 1.1's with clk at 0.6666 ns,
+written by ``scripts/grade_design.py``; the bench applies that period.
 
 Control details
 ---------------

@@ -7,9 +7,9 @@ Run 18 builds the 1.5 GHz grade (levels ``rcf_fit_g15`` and
 with the sign-off command and the project's own checks. It follows the
 baseline of run 17 (runs/017_g15_baseline.rst), which found that threshold
 voltage alone closes release 1.1's own layouts at the grade's clock. The
-figures below come from the grade's build at commit 4a3c96b, in this
-session; the grade's one clean-checkout run of ``make signoff-g15`` is still
-to come (see `Not done`_).
+figures below come from the grade's build of commit d08db45 (later commits
+change no flow file), in one session; the grade's one clean-checkout run of
+``make signoff-g15`` is still to come (see `Not done`_).
 
 Grid plan from the placed power (review G1)
 -------------------------------------------
@@ -100,6 +100,110 @@ flat, both levels         +17.4 ps      +9.4 ps
 ========================  ============  ===========  ==========  ========
 
 No attempt changed the RTL, and none was needed: the period is met.
+
+Sign-off
+--------
+
+``make GRADE=g15 signoff-run-rcf_fit_g15 SIGNOFF_ARGS=--record
+SIGNOFF_JOBS=8``, then the same for ``rcf_top_g15`` with 10 jobs, on the
+final layouts above; the partition's run took 52 minutes and the top's 68,
+beside the top's rebuild, a partial sign-off run of run 19 and, for the top,
+the CI run. ``runs/018_signoff_rcf_fit_g15.txt`` and
+``runs/018_signoff_rcf_top_g15.txt`` hold their check lines.
+
+- ``rcf_fit_g15``: ``SIGNOFF PASS``, 28 passed (frozen, antenna, rebuilt,
+  levels, faults not applicable; record wrote 15 figures).
+- ``rcf_top_g15``: ``SIGNOFF PASS``, 29 passed, with the partition's report
+  (levels passed; record wrote 16 figures).
+
+The first whole run of the partition, on attempt 4's layout before two
+fixes, failed drc and lvs (its GDS merge lacked the super-low-Vt cells'
+layouts, 4,949 cells undrawn), electrical (``scan_out[31]`` met logic with
+no buffer) and record (no row yet). The GDS merge now takes those layouts
+and the hold ECO buffers such ports; the run above is the one after them.
+
+Slack in ps, setup / hold, from the sign-off command's ``slack``:
+
+==========  =====  ================  ================  ================
+level       mode   slow              typical           fast
+==========  =====  ================  ================  ================
+rcf_fit     func   +12.0 / +27.7     +97.5 / +19.0     +136.0 / +12.3
+rcf_fit     shift  +4212.0 / +27.7   +4297.5 / +19.0   +4336.0 / +12.3
+rcf_fit     bist   +12.0 / +27.7     +97.5 / +19.0     +136.0 / +12.3
+rcf_top     func   +9.8 / +29.7      +105.4 / +18.6    +149.7 / +11.9
+rcf_top     shift  +4822.5 / +29.7   +4873.9 / +18.6   +4901.2 / +11.9
+rcf_top     bist   +9.8 / +29.7      +105.4 / +18.6    +149.7 / +11.9
+==========  =====  ================  ================  ================
+
+Flat timing of both levels (``scripts/flat_check.py``, every mode): setup
++22.7 ps (slow), hold +27.9 ps (slow) and +12.0 ps (fast); clock insertion
+at most 608.5 ps (slow) and 329.6 ps (fast), skew over all 47,749
+registers 40.7 ps (slow) and 23.0 ps (fast), against 650 ps and 120 ps.
+
+Power at the virus workload: 84.62 mW a partition (release 1.1: 74.95 mW),
+358.12 mW the die (317.26 mW). Threshold-voltage mix (``vt-share``, cells
+without fill, taps and decaps) and leakage at the typical corner
+(``scripts/vt_leakage.py`` on each run's power table):
+
+=======================  =======  =======  ======  ======  ============  ============
+level                    RVT      LVT      SLVT    SLVT %  cells' leak.  memories'
+=======================  =======  =======  ======  ======  ============  ============
+rcf_fit_g15              28,175   54,140   2,456   2.9     0.090 mW      1.289 mW
+rcf_top_g15, own cells   23,615   13,981   2,033   5.1     0.059 mW      0.258 mW
+die                      136,315  230,541  11,857  3.1
+=======================  =======  =======  ======  ======  ============  ============
+
+Release 1.1's partition had no super-low-Vt cell and 0.045 mW of cell
+leakage. The super-low-Vt share stays far below the 32% allowed.
+
+Static drop at virus power (sign-off ``ir``): partition 0.564% (VDD) and
+0.608% (VSS) against 0.7%, worst at leaf clock buffers
+(``clkbuf_leaf_88_clk`` and ``clkbuf_4_1_0__010710_``); top 1.570% (VDD)
+and 1.556% (VSS) against 1.7%, worst at the load nodes of ``u_fit2`` (VDD)
+and ``u_fit1`` (VSS), as at release 1.1. The plan's estimates were 0.66%
+and 1.56%. The maps are ``rcf_fit_g15_ir_vdd.png``,
+``rcf_fit_g15_ir_vss.png``, ``rcf_top_g15_ir_vdd.png`` and
+``rcf_top_g15_ir_vss.png`` (``make GRADE=g15 run-pictures-grade``), each
+scaled to its level's limit. ``make GRADE=g15 flat-ir``, with every
+instance at its level's sign-off power (358.1 mW over 378,755 instances):
+the die's drop 1.01% (VDD, at ``u_fit2/clkbuf_leaf_88_clk``) and 1.07%
+(VSS, at ``u_fit3/clkbuf_8_8__f_clk``) against 2.4%, the top's share 0.86%
+and 1.02% against 1.7% (``die_g15_flat_ir_vdd.png``,
+``die_g15_flat_ir_vss.png``).
+
+The static drop ECO stages were read against these maps and not run. The
+top's worst points are the partitions' load nodes, whose drop lies in M8
+and M9 and in the V6 arrays under them (run 14): the top's static drop ECO
+works on the top's own cells and would not lower them, and the metal-only
+ECO's full arrays are already in the grade's floorplan. The partition's
+static drop ECO would lower its worst points, clustered leaf clock buffers,
+as it did at release 1.1 (0.585% to 0.518%); with 0.608% against 0.7% it
+was left out of this session, which had no time for its sign-off runs.
+
+The routed abstract of each level holds release 1.1's outline and pins
+(``pins-fit``, ``pins-top``: 576 and 658 signal pins, 0 differences), and
+so do the hand-off LEFs. ``make GRADE=g15 handoff handoff-check`` wrote the
+grade's views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC of
+three modes) and read them back: 10 read-backs pass, hold at the fast
+corner +11.7 ps (partition) and +12.0 ps (top). The own checks on the final
+layouts all pass: floorplan and scan targets (starting utilization 63.0%,
+chains at most 322 and 436 flops), route reports, flat timing,
+coefficient latency (5 cycles), scan ports, bump points, Vt share, pins,
+four-state reset, equivalence of both routed netlists with the RTL, and
+the 0011 scan flush of both (32 and 144 chains).
+
+The routed top of the grade: ``runs/rcf_top_g15_routed.png``, and the
+partition ``runs/rcf_fit_g15_routed.png`` (same target).
+
+Not done
+--------
+
+- Release 1.2: the grade's one ``make signoff-g15`` from a clean checkout,
+  started first in a session, with ``--release`` on both levels. The runs
+  above used ``--record``, not ``--release``; the release bars were not
+  judged.
+- The partition's static drop ECO on the grade (above).
+- DRC ran on the sign-off command's sample of windows only.
 
 Release 1.1's metal-only ECO and the top's own cells
 ----------------------------------------------------

@@ -378,6 +378,50 @@ overflow and the detailed router's DRC count. Area is the die.
      - 0
      - 138,150
      - :doc:`016_clean_checkout_release`
+   * - 17
+     - d4d0a9c
+     - release 1.1's final levels at 666.6 ps
+     - flat timing only (baseline)
+     - -61.8, +0.2 with Vt unrestricted
+     - -93,057
+     - +10.5, -4.8 swapped (fast)
+     - 
+     - 
+     - 
+     - :doc:`017_g15_baseline`
+   * - 18
+     - d08db45
+     - rcf_fit_g15
+     - sign-off, ``--record``
+     - +12.0
+     - 0
+     - +12.3 (fast)
+     - 0
+     - 0
+     - 25,579
+     - :doc:`018_g15_grade`
+   * - 18
+     - d08db45
+     - rcf_top_g15
+     - sign-off, ``--record``
+     - +9.8
+     - 0
+     - +11.9 (fast)
+     - 0
+     - 0
+     - 138,150
+     - :doc:`018_g15_grade`
+   * - 19
+     - 4a3c96b
+     - release 1.1, both levels
+     - rebuild to GDS and both ECOs, partition's ``slack``
+     - +0.5 (rcf_fit)
+     - 0
+     - +9.6 (fast)
+     - 0
+     - 0
+     - 25,579 / 138,150
+     - :doc:`019_release_1_1_rebuild`
 
 The commit is the one whose files the run used.
 
@@ -385,6 +429,15 @@ The commit is the one whose files the run used.
 .. [#] With the func-mode timing report of 74e0e47.
 .. [#earlier] Of an earlier history, which was not kept. The same files
    landed as commits df4b84b to 3c7c199, and run 9 repeats the runs on them.
+
+Runs 17 to 19 belong to the 1.5 GHz grade. Run 17 timed release 1.1's
+final layouts at the grade's clock and budgets before the grade was built;
+run 18 is the grade's implementation, its attempts and its whole sign-off
+runs with ``--record`` (``018_signoff_*.txt``; its pictures
+``rcf_fit_g15_routed.png``, ``rcf_top_g15_routed.png``, ``rcf_*_g15_ir_*.png``
+and ``die_g15_flat_ir_*.png`` come from ``make GRADE=g15
+run-pictures-grade``); run 19 rebuilt release 1.1 after the grade's
+changes and found every file equal to run 16's (``019_rebuild_compare.txt``).
 
 Run 16 is release 1.1 made again as one ``make signoff`` from a clean
 clone of 13ae292, which rebuilt every layout and judged all five

@@ -6,7 +6,9 @@ offset of the reference model to the captured image, in four damped
 Gauss-Newton iterations. It is built in ASAP7 at 1.35 GHz: four identical
 hardened fit partitions (`rcf_fit`, two lanes each) under a top level
 (`rcf_top`) that distributes the tile, holds the kernel table and solves the
-4 x 4 system in FP32.
+4 x 4 system in FP32. A 1.5 GHz grade of the same RTL and bench
+(`rcf_fit_g15`, `rcf_top_g15`) builds beside it with `make GRADE=g15`;
+release 1.1 stays the default build.
 
 ![rcf_top after the metal-only ECO](runs/rcf_top_ir_eco.png)
 
@@ -52,6 +54,31 @@ verdicts and the same figure of every layout:
   only.
 - Release 1.0 is commit 4c566ac (run 13, `runs/013_release.rst`): the same
   partition, with the static drop ECO's top as the final top.
+
+**1.5 GHz grade.** The grade runs clk at 666.6 ps with the ingest and
+results budgets at the same share of the cycle (297.04 ps and 270.04 ps),
+on release 1.1's outlines, pins and bumps, so its top is a drop-in
+replacement (`doc/specification.rst`, Speed grades; `doc/integration.rst`,
+1.5 GHz grade). Its layouts differ from release 1.1's in threshold voltage
+(3.1% super-low Vt over the die), a hold ECO on each routed level and the
+top's full V6 arrays from the floorplan on. Built at commit d08db45 (the
+flow is unchanged since) and judged in run 18 (`runs/018_g15_grade.rst`):
+
+- `SIGNOFF PASS` at `rcf_fit_g15` (28 passed) and at `rcf_top_g15` (29
+  passed), both with `--record`, and every own check of release 1.1 on the
+  grade passes, with the pins of both abstracts held to release 1.1's.
+- Not yet done: release 1.2, the grade's one `make signoff-g15` from a
+  clean checkout with `--release` on both levels, which is to start first
+  in a session of its own. Release 1.2 has therefore no commit yet, and the
+  grade is not released.
+- Not run on the grade: the partition's static drop ECO (its drop is
+  0.608% against 0.7%); the top's ECO stages would not lower its worst
+  drop, which lies at the partitions' load nodes (run 18).
+- Release 1.1 rebuilds unchanged after the grade's changes: all 40
+  netlists, DEFs, wires, views and GDS equal run 16's, the GDS but for
+  their date records (run 19, `runs/019_release_1_1_rebuild.rst`).
+- The baseline of release 1.1's layouts at 666.6 ps, which chose the
+  levers, is run 17 (`runs/017_g15_baseline.rst`).
 
 The kit has no GDS for its SRAM macros, so the merged GDS holds them as
 outlines with pin labels. The tools are named in `tools/README.rst`.
@@ -100,6 +127,40 @@ drop ECO in `runs/012_ir_eco.rst`, the frozen run in
 `runs/011_frozen_signoff.rst`, and the release 1.0 run in
 `runs/013_release.rst`.
 
+## 1.5 GHz grade: targets and results
+
+Every figure of the grade comes from run 18 (`runs/018_g15_grade.rst`): the
+grade's build of commit d08db45 in `build/g15`, the whole sign-off runs of
+`signoff/rcf_fit_g15.toml` and `signoff/rcf_top_g15.toml` with `--record`
+(`runs/018_signoff_*.txt`), and the own checks on those layouts. The grade
+has no ECO level, so its frozen layouts are its final ones.
+
+| target | limit | rcf_fit_g15 | rcf_top_g15 | source |
+|---|---|---|---|---|
+| sign-off run | SIGNOFF PASS | PASS (28 passed) | PASS (29 passed) | `signoff run`, `runs/018_signoff_*.txt` |
+| clock, func and bist | 666.6 ps (1.5 GHz) | 666.6 ps | 666.6 ps | sign-off `sdc` |
+| setup slack, all modes and corners | at least 0 | +12.0 ps | +9.8 ps | sign-off `slack` |
+| hold slack, all modes and corners | at least 0 | +12.3 ps | +11.9 ps | sign-off `slack` |
+| flat setup / hold slack, all levels | at least 0 | | +22.7 / +12.0 ps | `scripts/flat_check.py` |
+| router DRC violations, overflow | 0 | 0, 0 | 0, 0 | route reports, sign-off `routing` |
+| DRC and LVS | clean | clean | clean | sign-off `drc`, `lvs` |
+| static IR drop per rail, VDD / VSS | 0.7% / 1.7% | 0.564% / 0.608% | 1.570% / 1.556% | sign-off `ir` |
+| static drop of the die, flat, VDD / VSS | 2.4% | | 1.01% / 1.07% | `make GRADE=g15 flat-ir` |
+| top's share of the flat drop, VDD / VSS | 1.7% | | 0.86% / 1.02% | `make GRADE=g15 flat-ir` |
+| power at the virus workload | | 84.62 mW | 358.12 mW (die) | sign-off `power` |
+| outline | at most 25,800 / 139,000 um2 | 25,579 um2 | 138,150 um2 | sign-off `goals` |
+| outline and signal pins | release 1.1's | equal | equal | `scripts/pin_plan.py check` (`pins-fit`, `pins-top`) |
+| cells after synthesis | about 75,000 / 35,000 | 73,780 | 28,164 | synthesis report |
+| utilization at the floorplan | 62% | 63.0% | n/a | `scripts/check_floorplan.py` |
+| SLVT share of cells | at most 32% | 2.9% | 5.1% own, 3.1% overall | `scripts/vt_share.py` |
+| table read to every lane register | at most 5 cycles | 5 | 5 | `scripts/coef_latency.py` |
+| tile load, iteration, tile, workload | 3,200 / 2,300 / 12,400 cycles | | 3,135 / 2,255 / 12,168 | bench, `+test=virus` at 0.6666 ns |
+| scan chain length | at most 700 flops | 322 | 436 | `scripts/check_floorplan.py`, `scripts/scan_flush.py` |
+| clock insertion delay, all levels | at most 650 ps | | 608.5 ps (slow) | `scripts/flat_check.py` |
+| clock skew, all levels | at most 120 ps | | 40.7 / 23.0 ps (slow / fast) | `scripts/flat_check.py` |
+| coverage, lines / branches | 90% | 99.6% / 99.4% | 95.7% / 91.2% | sign-off `coverage` |
+| mutants caught, all / control | 85% / 70% | 96.7% / 85% | 93.3% / 75% | sign-off `mutants`, by the design's own bench alone |
+
 ## Running the checks
 
 The test command, which CI runs as well:
@@ -117,7 +178,11 @@ flat timing over every mode and corner, coefficient latency, the structural
 proof of the scan-port false paths, the top's bump points against its
 floorplan, threshold-voltage share, four-state reset check, scan flush of
 both final netlists). The sign-off command's bench and mutation checks of
-each level run beside the flow. It ends with a line `N passed, M failed`;
+each level run beside the flow. A fourth stream builds the 1.5 GHz grade in
+`build/g15` to GDS and runs its equivalence, early sign-off runs, own checks
+(with the pins of both abstracts held to release 1.1's) and scan flush; its
+checks are counted as `g15/NAME` (logs in `build/g15/checks/`). The grade
+has release 1.1's RTL and bench, so its RTL checks are release 1.1's. It ends with a line `N passed, M failed`;
 logs are in `build/checks/`. From a clean clone it takes 20 to 33 minutes
 (24.2 minutes and `21 passed, 0 failed` on commit a62c1ac with an empty
 HOME, beside the last steps of run 16). The whole sign-off runs are not
@@ -140,6 +205,18 @@ or `SIGNOFF_FINAL_ARGS=--release` for a release run of the final levels,
 `rcf_fit_eco` and `rcf_top_metal_eco`. The
 whole command took 323 minutes in run 16 from a clean checkout (8 threads for
 the flow, 14 jobs for the sign-off command, nothing else running). The results stand in `runs/`.
+
+The 1.5 GHz grade's whole sign-off is
+
+    make signoff-g15
+
+which builds both grade levels to GDS in `build/g15`, runs `signoff run` on
+`rcf_fit_g15` and then `rcf_top_g15`, then the equivalence checks, the own
+checks, the scan flush and the flat drop of the grade's die; add
+`SIGNOFF_ARGS=--release` for a release run. `make signoff` stays release
+1.1's. Any flow target builds the grade with `GRADE=g15` (for example `make
+GRADE=g15 route`), and `make g15-baseline` times release 1.1's final
+layouts at the grade's clock (run 17).
 
 Other targets: `make place` (both levels to placement), `make route`
 (clock trees, routing, ECO, views, flat timing), `make equivalence`,
