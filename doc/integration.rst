@@ -501,3 +501,6 @@ you take the block.
   flat-ir-eco``, ``make flat-ir-metal-eco``) is the die-level figure, which
   gives every instance its own power.
 * The partition's setup margin at sign-off is +0.1 ps after the ECO.
+* The 1.5 GHz grade was judged with ``--record`` (run 18), not yet with
+  ``--release`` from a clean checkout; the partition's static drop ECO was
+  not run on it.
