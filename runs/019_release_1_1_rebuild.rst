@@ -45,7 +45,9 @@ Sign-off timing
 The layouts are equal, but the constraint files changed in text. The
 sign-off command's ``slack`` and ``sdc`` groups of ``signoff/rcf_fit.toml``
 ran on the rebuild (``-D build=`` the rebuild's folder, ``--only sdc,slack``).
-``slack`` passed 54 of 54 items; its timing tables (``timing/MODE/CORNER/
+``slack`` passed 54 of 54 items and ``sdc`` 29 of 29; the figures
+(setup +0.507 ps, hold +9.55 ps, period 0.7407 ns) equal run 16's, and the
+timing tables (``timing/MODE/CORNER/
 sta.tsv``, every constraint as read and every timed path's figures, 147,510
 lines a table) equal run 16's in all three modes at all three corners but
 for the three lines that name the source file and line of a constraint,
