@@ -47,11 +47,10 @@ sign-off command's ``slack`` and ``sdc`` groups of ``signoff/rcf_fit.toml``
 ran on the rebuild (``-D build=`` the rebuild's folder, ``--only sdc,slack``).
 ``slack`` passed 54 of 54 items and ``sdc`` 29 of 29; the figures
 (setup +0.507 ps, hold +9.55 ps, period 0.7407 ns) equal run 16's, and the
-timing tables (``timing/MODE/CORNER/
-sta.tsv``, every constraint as read and every timed path's figures, 147,510
+timing tables (``timing/MODE/CORNER/sta.tsv``, every constraint as read and every timed path's figures, 147,510
 lines a table) equal run 16's in all three modes at all three corners but
-for the three lines that name the source file and line of a constraint,
-whose lines moved down by five in ``func.sdc``. The top's configurations
+for the three lines that name the source file and line of a constraint
+(the clone's folder, and lines five further down in ``func.sdc``). The top's configurations
 and the other groups were not run again on the rebuild: their inputs are
 the same files byte for byte, and the top's constraints changed in the
 same way as the partition's.
