@@ -297,8 +297,10 @@ measured figures; each names the run or test that covers it.
      - The grade's sign-off is its own target (``make signoff-g15``); CI
        builds the grade's flow to GDS with its early runs and own checks as
        a fourth stream.
-     - CI time in the README; the grade's sign-off run time in its run
-       record
+     - CI from a clean clone: 34.8 minutes, 39 passed, 0 failed on
+       f0c36b3 (README); the grade's sign-off runs took 52 and 68 minutes
+       (runs/018_g15_grade.rst); its clean-checkout ``make signoff-g15``
+       is not run yet
 
 The review also worked these cases and found that they held. The limit of
 2.4% at virus power is 3% at 1.25 times the load, shared as 0.8% in a
