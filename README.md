@@ -185,7 +185,7 @@ checks are counted as `g15/NAME` (logs in `build/g15/checks/`). The grade
 has release 1.1's RTL and bench, so its RTL checks are release 1.1's. It ends with a line `N passed, M failed`;
 logs are in `build/checks/`. From a clean clone with the grade's stream it
 took 34.8 minutes and ended `39 passed, 0 failed` on commit f0c36b3 with an
-empty HOME, with nothing else running (release 1.1 alone: 24.2 minutes and
+empty HOME, beside one single-threaded sign-off check in its first minutes (release 1.1 alone: 24.2 minutes and
 `21 passed, 0 failed` on a62c1ac). The whole sign-off runs are not
 part of it, since each takes 37 to 75 minutes and up to 36 GB. Run them with
 
