@@ -65,7 +65,7 @@
     {
       "port": "hresetn",
       "active": "low",
-      "sync": false
+      "sync": true
     },
     {
       "port": "trst_n",

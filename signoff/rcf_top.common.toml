@@ -67,27 +67,33 @@ output_pct = [0.0, 20.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
 
-# Clocks and resets
+# AHB reset, released just after a rising hclk edge and timed as an AHB input
 [[timing.port]]
-name = ["clk", "hclk", "tck", "rst_n", "hresetn", "trst_n"]
+name = ["hresetn"]
+input_ns = [0.0, 1.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+# Clocks and asynchronous resets
+[[timing.port]]
+name = ["clk", "hclk", "tck", "rst_n", "trst_n"]
 driver = "BUFx2_ASAP7_75t_R"
 
 # Crossings
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn", "trst_n"]
+from = ["rst_n", "trst_n"]
 modes = ["func"]
-reason = "each reset is asserted at any time and released through its own rcf_reset_sync"
+reason = "rst_n is released through rcf_reset_sync, and trst_n resets the TAP at once and reaches the core through a two-stage rcf_sync"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb.request_toggle", "u_ahb.ack_toggle", "u_tap.bist_request", "u_rst_core.stage2", "u_rst_ahb.stage2", "u_rst_tap.stage2"]
-reason = "request and acknowledge toggles and each side's synchronized reset, through a two-stage rcf_sync"
+from = ["u_ahb.request_toggle", "u_ahb.ack_toggle", "u_tap.bist_request", "u_rst_core.stage2", "u_ahb.ahb_live"]
+reason = "request and acknowledge toggles, the synchronized core reset and the AHB side's reset state, through a two-stage rcf_sync"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_sequencer.bist_running", "u_sequencer.bist_done", "u_sequencer.bist_failed"]
-reason = "BIST status bits, read by the TAP at Capture-DR through a two-stage rcf_sync"
+reason = "BIST status bits, each through a two-stage rcf_sync into tck; the TAP takes the three as one value only when two successive synchronized samples agree, and their paths are bounded to one clk period, far below a tck period, so a captured value never mixes old and new bits"
 
 [[crossing]]
 scheme = "qualified"
@@ -104,15 +110,15 @@ reason = "the partitions' scan inputs reach only the SI pins of their first scan
 # Crossings in the test modes
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "hresetn", "trst_n"]
+from = ["rst_n", "trst_n"]
 modes = ["bist"]
 reason = "BIST runs with the functional reset synchronizers"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "hresetn", "trst_n"]
+from = ["rst_n", "trst_n"]
 modes = ["shift"]
-reason = "test_mode takes each reset around its synchronizer, and the tester holds the resets during shift"
+reason = "test_mode takes rst_n around its synchronizer, and the tester holds the resets during shift"
 
 # Scan
 [[inserted]]

@@ -37,7 +37,9 @@ set_output_delay {*}$core_outside -max $result_budget $result_outputs
 set_output_delay {*}$core_outside -min 0 $result_outputs
 
 # AHB-Lite, south edge
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready}]
+# hresetn is timed with the bus inputs, because AHB-Lite releases it just
+# after a rising hclk edge and the slave takes it as a synchronous reset.
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hburst* ahb_hprot* ahb_hwdata* ahb_hready hresetn}]
 set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata*}]
 set_input_delay {*}$ahb_outside -max 1000 $ahb_inputs
 set_input_delay {*}$ahb_outside -min 0 $ahb_inputs

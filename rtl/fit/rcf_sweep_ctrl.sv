@@ -103,7 +103,7 @@ module rcf_sweep_ctrl (
           state <= IDLE;
         end
       endcase
-      if (fetch_start) begin
+      if (sweep_start) begin
         sweep_busy <= 1'b1;
       end else if (last_sum) begin
         sweep_busy <= 1'b0;

@@ -128,12 +128,12 @@ module rcf_write_port (
     end
   end
 
-  // Busy until the last word has reached its bank
+  // Busy from the cycle after a beat until its last word has reached its bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       wr_busy <= 1'b0;
     end else begin
-      wr_busy <= beat_valid | (|slot_active);
+      wr_busy <= wr_valid | beat_valid | (|slot_active);
     end
   end
 

@@ -2,7 +2,7 @@
 
 module rcf_ahb_slave (
   input  logic        hclk,
-  input  logic        ahb_rst_n,
+  input  logic        hresetn,
   input  logic        clk,
   input  logic        core_rst_n,
 
@@ -47,6 +47,7 @@ module rcf_ahb_slave (
   logic        transfer_bad;
   logic        unused_htrans;
 
+  logic        ahb_live;
   logic        request_sync;
   logic        request_last;
   logic        ahb_up;
@@ -79,7 +80,7 @@ module rcf_ahb_slave (
   assign ack_arrived = (ack_sync == request_toggle) && (ack_last == request_toggle);
 
   always_ff @(posedge hclk) begin
-    if (!ahb_rst_n) begin
+    if (!hresetn) begin
       bus_state <= BUS_IDLE;
       ahb_hreadyout <= 1'b1;
       ahb_hresp <= 1'b0;
@@ -145,6 +146,11 @@ module rcf_ahb_slave (
     end
   end
 
+  // Tell the core side that the bus side is out of reset
+  always_ff @(posedge hclk) begin
+    ahb_live <= hresetn;
+  end
+
   // Hold the request for the crossing
   always_ff @(posedge hclk) begin
     if (transfer && (bus_state == BUS_IDLE || bus_state == BUS_ERROR2)) begin
@@ -158,7 +164,7 @@ module rcf_ahb_slave (
 
   // Read data, defined from reset
   always_ff @(posedge hclk) begin
-    if (!ahb_rst_n) begin
+    if (!hresetn) begin
       ahb_hrdata <= '0;
     end else if (bus_state == BUS_WAIT && ack_arrived) begin
       ahb_hrdata <= response_rdata;
@@ -174,13 +180,14 @@ module rcf_ahb_slave (
 
   rcf_sync u_ahb_up_sync (
     .clk      (clk),
-    .async_in (ahb_rst_n),
+    .async_in (ahb_live),
     .sync_out (ahb_up)
   );
 
   // Take a request only after two equal samples. An AHB reset clears the
-  // toggle one hclk edge after the reset falls, and the extra sample lets
-  // ahb_up fall first, so a reset never looks like a new request.
+  // toggle and ahb_live at the same hclk edge, and their synchronizers can
+  // resolve that edge one clk cycle apart. The extra sample covers that
+  // cycle, so a reset never looks like a new request.
   always_ff @(posedge clk) begin
     if (!core_rst_n || !ahb_up) begin
       request_last <= 1'b0;

@@ -40,7 +40,7 @@ module rcf_sequencer (
   input  logic        record_waiting,
 
   input  logic        tap_request,
-  input  logic        tap_rst_n,
+  input  logic        trst_n,
   input  logic        table_busy,
   output logic        bist_select,
   output logic        bist_start,
@@ -268,7 +268,7 @@ module rcf_sequencer (
 
   rcf_sync u_tap_up_sync (
     .clk      (clk),
-    .async_in (tap_rst_n),
+    .async_in (trst_n),
     .sync_out (tap_up)
   );
 

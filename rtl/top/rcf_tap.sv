@@ -2,7 +2,7 @@
 
 module rcf_tap (
   input  logic tck,
-  input  logic tap_rst_n,
+  input  logic trst_n,
   input  logic tap_tms,
   input  logic tap_tdi,
   output logic tap_tdo,
@@ -40,6 +40,8 @@ module rcf_tap (
   logic [3:0]  ir_shift;
   logic [3:0]  instruction;
   logic [31:0] dr_shift;
+  logic [2:0]  status_sync;
+  logic [2:0]  status_last;
   logic [2:0]  status;
   logic        dr_out;
 
@@ -66,8 +68,8 @@ module rcf_tap (
     endcase
   end
 
-  always_ff @(posedge tck) begin
-    if (!tap_rst_n) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       state <= TEST_LOGIC_RESET;
     end else begin
       state <= state_next;
@@ -78,12 +80,27 @@ module rcf_tap (
   rcf_sync #(.WIDTH(3)) u_status_sync (
     .clk      (tck),
     .async_in ({bist_failed, bist_done, bist_running}),
-    .sync_out (status)
+    .sync_out (status_sync)
   );
 
-  // Capture, shift and update the instruction
+  // Take the status as one value once two samples in a row agree
+  // The bits change together in clk, but each has its own synchronizer, so
+  // one change can resolve on different tck edges. Their paths are bounded
+  // to one clk period, far below a tck period, so two equal samples in a
+  // row never mix old and new bits.
   always_ff @(posedge tck) begin
-    if (!tap_rst_n || state == TEST_LOGIC_RESET) begin
+    status_last <= status_sync;
+    if (status_sync == status_last) begin
+      status <= status_sync;
+    end
+  end
+
+  // Capture, shift and update the instruction
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ir_shift <= INSTR_IDCODE;
+      instruction <= INSTR_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
       ir_shift <= INSTR_IDCODE;
       instruction <= INSTR_IDCODE;
     end else begin
@@ -124,8 +141,8 @@ module rcf_tap (
   end
 
   // Update the MBIST request
-  always_ff @(posedge tck) begin
-    if (!tap_rst_n) begin
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
       bist_request <= 1'b0;
     end else if (state == UPDATE_DR && instruction == INSTR_MBIST) begin
       bist_request <= dr_shift[0];

@@ -42,8 +42,6 @@ module rcf_top (
 );
 
   logic             core_rst_n;
-  logic             ahb_rst_n;
-  logic             tap_rst_n;
 
   logic [3:0]       wr_valid;
   logic [3:0]       wr_capture;
@@ -151,26 +149,16 @@ module rcf_top (
   logic [1:0][127:0] mbist_rdata_wide;
   logic             unused_inputs;
 
-  // Resets
+  // Core reset
+  // hresetn and trst_n need no synchronizer. AHB-Lite releases hresetn just
+  // after a rising hclk edge, so the slave takes it as a synchronous reset
+  // and answers from the next edge, and the TAP takes trst_n as an
+  // asynchronous reset, as IEEE 1149.1 asks.
   rcf_reset_sync u_rst_core (
     .clk         (clk),
     .async_rst_n (rst_n),
     .test_mode   (test_mode),
     .sync_rst_n  (core_rst_n)
-  );
-
-  rcf_reset_sync u_rst_ahb (
-    .clk         (hclk),
-    .async_rst_n (hresetn),
-    .test_mode   (test_mode),
-    .sync_rst_n  (ahb_rst_n)
-  );
-
-  rcf_reset_sync u_rst_tap (
-    .clk         (tck),
-    .async_rst_n (trst_n),
-    .test_mode   (test_mode),
-    .sync_rst_n  (tap_rst_n)
   );
 
   // Ingest
@@ -395,7 +383,7 @@ module rcf_top (
     .record_table_invalid (record_table_invalid),
     .record_waiting       (result_valid),
     .tap_request          (tap_request),
-    .tap_rst_n            (tap_rst_n),
+    .trst_n               (trst_n),
     .table_busy           (table_busy),
     .bist_select          (bist_select),
     .bist_start           (bist_start),
@@ -481,7 +469,7 @@ module rcf_top (
   // AHB slave
   rcf_ahb_slave u_ahb (
     .hclk          (hclk),
-    .ahb_rst_n     (ahb_rst_n),
+    .hresetn       (hresetn),
     .clk           (clk),
     .core_rst_n    (core_rst_n),
     .ahb_hsel      (ahb_hsel),
@@ -538,7 +526,7 @@ module rcf_top (
   // TAP
   rcf_tap u_tap (
     .tck          (tck),
-    .tap_rst_n    (tap_rst_n),
+    .trst_n       (trst_n),
     .tap_tms      (tap_tms),
     .tap_tdi      (tap_tdi),
     .tap_tdo      (tap_tdo),
