@@ -5,13 +5,16 @@ BUILD_ROOT   ?= $(ROOT)/build
 NUM_THREADS  ?= 8
 PLATFORM_DIR ?= /opt/orfs/flow/platforms/asap7
 
-# Speed grade: empty for release 1.1, the default build; GRADE=g15 builds
-# the 1.5 GHz grade in its own folder with the settings of
-# flow/grades/g15.mk (doc/specification.rst, Speed grades).
+# Speed grade: empty for release 1.2, the default build, with the settings
+# of flow/release.mk; GRADE=g15 builds the 1.5 GHz grade in its own folder
+# with the settings of flow/grades/g15.mk (doc/specification.rst, Speed
+# grades).
 GRADE        ?=
 ifneq ($(GRADE),)
 BUILD        ?= $(BUILD_ROOT)/$(GRADE)
 include $(ROOT)/flow/grades/$(GRADE).mk
+else
+include $(ROOT)/flow/release.mk
 endif
 BUILD        ?= $(BUILD_ROOT)
 FIT_LEVEL    ?= rcf_fit

@@ -1,0 +1,41 @@
+# Release 1.2 settings of the default build
+#
+# Read by the Makefile when GRADE is empty. The hooks that it sets carry
+# the GRADE_ prefix because the grades set the same ones. Release 1.2 lays
+# both levels out again from the repaired RTL, and takes into its own
+# layout what release 1.1 reached by ECO stages and the 1.5 GHz grade by
+# its settings, so that the routed levels are the final ones.
+
+# Routed Vt ECO
+# Release 1.1's partition ended its sign-off with +0.1 ps of setup, so the
+# ECO also takes paths that meet the clock by less than its 10 ps margin to
+# low and super-low Vt. Cells with under 15 ps of fast-corner hold keep
+# their Vt, and every swap on a path whose hold slack ends below 8 ps is
+# given back, as in the grade (runs/018_g15_grade.rst).
+export ECO_FAST_PASS  := near
+export ECO_HOLD_GUARD := 15
+export ECO_HOLD_FLOOR := 8
+GRADE_SETTINGS     := -s "ECO_HOLD_GUARD=$(ECO_HOLD_GUARD)"
+GRADE_ECO_SETTINGS := -s "ECO_FAST_PASS=$(ECO_FAST_PASS)" -s "ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR)"
+
+# Hold ECO on each routed level, before the Vt ECO
+RCF_FIT_ROUTE_HOLD_MARGIN := 10
+RCF_TOP_ROUTE_HOLD_MARGIN := 10
+
+# Power grid
+# Full V6 arrays at an 80 nm pitch, 48 nm apart, under the top's M7 at
+# every M6 crossing from the floorplan on: release 1.1's metal-only ECO
+# filled them and took the top's drop from 1.470% to 1.391% on VDD
+# (runs/015_release_1_1.rst).
+export RCF_V6_CUT_PITCH := 0.08 0.08
+GRADE_TOP_GRID_SETTINGS := -s "RCF_V6_CUT_PITCH=$(RCF_V6_CUT_PITCH)"
+
+# The partition's GDS merge and picture take the super-low-Vt cells'
+# layouts, which its Vt ECO may use
+FIT_GDS_EXTRA   = $(ECO_FAST_GDS)
+FIT_LEF_EXTRA   = $(ECO_FAST_LEF)
+FIT_PICTURE_ENV = ECO_FAST_LEF=$(ECO_FAST_LEF)
+
+# Hand-off from the routed levels after their Vt ECO
+HANDOFF_FIT_DB = $(FIT)/eco.odb
+HANDOFF_TOP_DB = $(TOP)/eco.odb
