@@ -84,9 +84,9 @@ index  sum       fraction bits  index  sum       fraction bits
 =====  ========  =============  =====  ========  =============
 
 A product of two s18 values is at most 2^34 in magnitude, and a partition
-adds 4,096 of them, so a sum stays below 2^46 and never wraps. The top adds
-the four partitions in 50 bits and converts each total to FP32, rounding to
-nearest even, and scales it by 2^-16 or 2^-8 exactly.
+adds 4,096 of them, so a sum is at most 2^46 in magnitude and never wraps.
+The top adds the four partitions in 50 bits and converts each total to FP32,
+rounding to nearest even, and scales it by 2^-16 or 2^-8 exactly.
 
 The top forms the normal equations ``N = J'J`` and the right-hand side
 ``J'r`` with the Jacobian ``J = (g*B, g*D, P, 1)`` for ``(b, s, g, o)``:
@@ -857,10 +857,19 @@ AHB transfers
 The slave samples an address phase at every rising edge of ``hclk`` with
 ``ahb_hready``, ``ahb_hsel`` and ``ahb_htrans`` NONSEQ or SEQ. It samples
 ``ahb_hwdata`` in the first cycle of the data phase and then passes the
-access to ``clk``. An OKAY transfer holds ``ahb_hreadyout`` low for 6 or 7
-``hclk`` cycles, depending on the phase of the two clocks, and
-``TABLE_WRITE`` and ``TABLE_READ`` take no longer. ``ahb_hrdata`` is valid in
-the cycle that completes a read and holds until the next read completes.
+access to ``clk``. An OKAY transfer holds ``ahb_hreadyout`` low for these
+numbers of ``hclk`` cycles, depending on the phase of the two clocks:
+
+==========================  ================  ================
+transfer                    ``clk`` 740.7 ps  ``clk`` 666.6 ps
+==========================  ================  ================
+register access             6 or 7            6
+write to ``TABLE_WRITE``    7                 7
+write to ``TABLE_READ``     7 or 8            7
+==========================  ================  ================
+
+``ahb_hrdata`` is valid in the cycle that completes an OKAY read and can hold
+any value at other times.
 
 The slave gives an ERROR response without a crossing when ``ahb_hsize`` is
 not 2, when ``ahb_haddr`` bits 1:0 are not zero, or when it sees the core in
@@ -1023,12 +1032,11 @@ The total is 5 + 4 x 2,255 + 3 x 2 + 3. ``TILE_CYCLES`` is therefore
 ``LOAD_CYCLES`` plus 9,034, which is 12,169 for a tile loaded without gaps.
 
 Only the fourth iteration can take longer, and only because of the previous
-record. While no record is waiting, its ``sweep_start`` comes 6,791 cycles
-after the last beat is accepted (5 + 3 x (2,255 + 2) + 15). If the previous
-record's beat 1 is still held then, ``sweep_start`` comes in the third cycle
-after the cycle that takes it. With ``E`` the cycle that accepts the tile's
-last beat and ``T`` the cycle that takes the previous record's beat 1, the
-fourth iteration, ``ITER_CYCLES`` and the count above all grow by
+record. With ``E`` the cycle that accepts the tile's last beat, its
+``sweep_start`` comes in cycle E + 6,791 (5 + 3 x (2,255 + 2) + 15), unless
+the previous record's beat 1 is taken after E + 6,788. ``sweep_start`` then
+comes in the third cycle after the cycle ``T`` that takes that beat. The
+fourth iteration, ``ITER_CYCLES`` and the count above therefore all grow by
 ``max(0, T + 3 - (E + 6,791))`` cycles. The wait for ``wr_busy`` and
 ``sweep_busy`` never acts. The bank writes of the last beat end within 4
 cycles, long before the first ``sweep_start`` 20 cycles after the last beat,
