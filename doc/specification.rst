@@ -934,10 +934,12 @@ Tile flow
 ~~~~~~~~~
 
 ``ingest_ready`` comes from a register. It falls in the cycle after the
-3,136th beat of a tile is accepted. It rises again once the tile's fourth
-sweep has returned all 14 sums. A tile's copy of ``PARAM_B`` to ``EPS_O``,
-and the table-invalid flag that its record carries, are both taken in the
-cycle that accepts its first beat.
+3,136th beat of a tile is accepted. It rises again 3 cycles after the
+fourth sweep's last ``acc_valid``, which is 8,872 cycles after the cycle
+that accepts the tile's last beat when the fourth sweep does not wait for
+the previous record ("Iteration timing"). A tile's copy of ``PARAM_B`` to
+``EPS_O``, and the table-invalid flag that its record carries, are both
+taken in the cycle that accepts its first beat.
 
 On a restart error the beat with ``ingest_first`` is accepted and starts the
 new tile. ``ingest_ready`` then stays low for at least 9 cycles, and until
@@ -981,7 +983,7 @@ reduce of the last sums and the rest of the solver's program.
 cycle after the last ``acc_valid``.
 
 The sweep latency from ``sweep_start`` to the first ``acc_valid`` follows
-from the partition's pipeline:
+from the partition's pipeline, shown here with two lanes:
 
 .. list-table::
    :header-rows: 1
@@ -1004,9 +1006,10 @@ from the partition's pipeline:
    * - the lane sum's index, selection and addition registers
      - 3
 
-With two lanes the latency is therefore 32 x 128 / 2 + 17 = 2,065 cycles to
-the first ``acc_valid`` and 2,078 cycles to the last. The 32 rows are the
-tile's 128 rows over four partitions, which all run in the same cycles.
+With ``LANES`` lanes the latency is 32 x 128 / LANES + 17 cycles to the first
+``acc_valid``, 2,065 with two lanes and 4,113 with one, and the last
+``acc_valid`` comes 13 cycles after the first. The 32 rows are the tile's 128
+rows over four partitions, which all run in the same cycles.
 
 None of these counts depends on the tile's data, its parameters or the
 settings. The fetch, the lane pipeline and the readout run on fixed counters
