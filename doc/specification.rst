@@ -338,10 +338,14 @@ Each side of a crossing is cleared by its own reset and by the synchronized
 reset of the other side, so a reset of one domain alone neither hangs nor
 replays a transfer. While the core is in reset, the AHB slave answers every
 core-side address with an ERROR response, and ``ingest_ready`` and
-``result_valid`` are low. An AHB access that is waiting for the core when the
-core reset arrives ends with an ERROR response. A core reset alone clears the
-registers, the table-valid bit and any tile in flight; a record that was
-waiting is lost.
+``result_valid`` are low. The slave still answers with ERROR for up to 2
+``clk`` and 2 ``hclk`` periods after ``rst_n`` rises, because the release
+passes a synchronizer in each clock. An AHB access that is waiting for the
+core when the core reset arrives ends with an ERROR response. A core reset
+alone clears the registers, the table-valid bit and any tile in flight; a
+record that was waiting is lost. The kernel table keeps its words, except
+after a BIST run that the reset cuts short. A ``TABLE_WRITE`` that the reset
+meets may already have written its step, although it ends with ERROR.
 
 Modes
 -----
@@ -356,6 +360,9 @@ bist   as func                             BIST select = 1
 
 At ``rcf_fit`` the BIST select is the port ``bist_sel``; at ``rcf_top`` it is
 the sequencer's BIST select register.
+
+In capture (``test_mode`` high, ``scan_en`` low) every register takes its
+functional input and each reset comes straight from its pin.
 
 Test
 ----
@@ -918,7 +925,10 @@ BIST
 The core takes the MBIST request on its rising edge, as seen after the
 synchronizer. A request bit that is still high after a core reset or a TAP
 reset does not start a run. To start another run, you write the bit 0 and
-then 1. A TAP reset also drops a request that the core has not yet granted.
+then 1. A request that rises while a run lasts starts one more run once that
+run has ended. A TAP reset also drops a request that the core has not yet
+granted. Writing the bit 0 does not withdraw a request that waits for its
+grant.
 
 Once a request is pending and no tile is open, ``ingest_ready`` stays low
 until the run has ended. The core grants the run once no tile is in flight.
