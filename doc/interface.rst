@@ -170,7 +170,8 @@ go straight to registers and outputs come straight from registers.
 port           dir  width  function
 =============  ===  =====  ==============================================
 clk            in   1      core clock
-rst_n          in   1      synchronous reset, active low
+rst_n          in   1      synchronous reset, active low, at least 2
+                           cycles
 wr_valid       in   1      beat to write
 wr_capture     in   1      1 for a captured-pixel beat
 wr_row         in   6      stripe row 0 to 35 of a reference-and-edge beat
@@ -206,5 +207,8 @@ beats in any four cycles and at most one to a bank in any four cycles.
 Captured beats can come in every cycle.
 ``coef_valid`` and ``param_valid`` come at least three cycles before
 ``sweep_start``, and ``sweep_start`` comes only while ``wr_busy`` and
-``sweep_busy`` are low. The first ``acc_valid`` follows ``sweep_start`` by
-the same number of cycles in every copy.
+``sweep_busy`` are low. No beat is written from ``sweep_start`` until
+``sweep_busy`` falls, because a write takes the memory's single port and can
+corrupt the running sweep's sums, even for a row that the sweep has passed.
+The first ``acc_valid`` follows ``sweep_start`` by the same number of cycles
+in every copy.
