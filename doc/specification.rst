@@ -84,9 +84,9 @@ index  sum       fraction bits  index  sum       fraction bits
 =====  ========  =============  =====  ========  =============
 
 A product of two s18 values is at most 2^34 in magnitude, and a partition
-adds 4,096 of them, so a sum stays below 2^46 and never wraps. The top adds
-the four partitions in 50 bits and converts each total to FP32, rounding to
-nearest even, and scales it by 2^-16 or 2^-8 exactly.
+adds 4,096 of them, so a sum is at most 2^46 in magnitude and never wraps.
+The top adds the four partitions in 50 bits and converts each total to FP32,
+rounding to nearest even, and scales it by 2^-16 or 2^-8 exactly.
 
 The top forms the normal equations ``N = J'J`` and the right-hand side
 ``J'r`` with the Jacobian ``J = (g*B, g*D, P, 1)`` for ``(b, s, g, o)``:
@@ -338,10 +338,14 @@ Each side of a crossing is cleared by its own reset and by the synchronized
 reset of the other side, so a reset of one domain alone neither hangs nor
 replays a transfer. While the core is in reset, the AHB slave answers every
 core-side address with an ERROR response, and ``ingest_ready`` and
-``result_valid`` are low. An AHB access that is waiting for the core when the
-core reset arrives ends with an ERROR response. A core reset alone clears the
-registers, the table-valid bit and any tile in flight; a record that was
-waiting is lost.
+``result_valid`` are low. The slave still answers with ERROR for up to 2
+``clk`` and 2 ``hclk`` periods after ``rst_n`` rises, because the release
+passes a synchronizer in each clock. An AHB access that is waiting for the
+core when the core reset arrives ends with an ERROR response. A core reset
+alone clears the registers, the table-valid bit and any tile in flight; a
+record that was waiting is lost. The kernel table keeps its words, except
+after a BIST run that the reset cuts short. A ``TABLE_WRITE`` that the reset
+meets may already have written its step, although it ends with ERROR.
 
 Modes
 -----
@@ -356,6 +360,9 @@ bist   as func                             BIST select = 1
 
 At ``rcf_fit`` the BIST select is the port ``bist_sel``; at ``rcf_top`` it is
 the sequencer's BIST select register.
+
+In capture (``test_mode`` high, ``scan_en`` low) every register takes its
+functional input and each reset comes straight from its pin.
 
 Test
 ----
@@ -857,10 +864,19 @@ AHB transfers
 The slave samples an address phase at every rising edge of ``hclk`` with
 ``ahb_hready``, ``ahb_hsel`` and ``ahb_htrans`` NONSEQ or SEQ. It samples
 ``ahb_hwdata`` in the first cycle of the data phase and then passes the
-access to ``clk``. An OKAY transfer holds ``ahb_hreadyout`` low for 6 or 7
-``hclk`` cycles, depending on the phase of the two clocks, and
-``TABLE_WRITE`` and ``TABLE_READ`` take no longer. ``ahb_hrdata`` is valid in
-the cycle that completes a read and holds until the next read completes.
+access to ``clk``. An OKAY transfer holds ``ahb_hreadyout`` low for these
+numbers of ``hclk`` cycles, depending on the phase of the two clocks:
+
+==========================  ================  ================
+transfer                    ``clk`` 740.7 ps  ``clk`` 666.6 ps
+==========================  ================  ================
+register access             6 or 7            6
+write to ``TABLE_WRITE``    7                 7
+write to ``TABLE_READ``     7 or 8            7
+==========================  ================  ================
+
+``ahb_hrdata`` is valid in the cycle that completes an OKAY read and can hold
+any value at other times.
 
 The slave gives an ERROR response without a crossing when ``ahb_hsize`` is
 not 2, when ``ahb_haddr`` bits 1:0 are not zero, or when it sees the core in
@@ -909,7 +925,10 @@ BIST
 The core takes the MBIST request on its rising edge, as seen after the
 synchronizer. A request bit that is still high after a core reset or a TAP
 reset does not start a run. To start another run, you write the bit 0 and
-then 1. A TAP reset also drops a request that the core has not yet granted.
+then 1. A request that rises while a run lasts starts one more run once that
+run has ended. A TAP reset also drops a request that the core has not yet
+granted. Writing the bit 0 does not withdraw a request that waits for its
+grant.
 
 Once a request is pending and no tile is open, ``ingest_ready`` stays low
 until the run has ended. The core grants the run once no tile is in flight.
@@ -925,10 +944,12 @@ Tile flow
 ~~~~~~~~~
 
 ``ingest_ready`` comes from a register. It falls in the cycle after the
-3,136th beat of a tile is accepted. It rises again once the tile's fourth
-sweep has returned all 14 sums. A tile's copy of ``PARAM_B`` to ``EPS_O``,
-and the table-invalid flag that its record carries, are both taken in the
-cycle that accepts its first beat.
+3,136th beat of a tile is accepted. It rises again 3 cycles after the
+fourth sweep's last ``acc_valid``, which is 8,872 cycles after the cycle
+that accepts the tile's last beat when the fourth sweep does not wait for
+the previous record ("Iteration timing"). A tile's copy of ``PARAM_B`` to
+``EPS_O``, and the table-invalid flag that its record carries, are both
+taken in the cycle that accepts its first beat.
 
 On a restart error the beat with ``ingest_first`` is accepted and starts the
 new tile. ``ingest_ready`` then stays low for at least 9 cycles, and until
@@ -972,7 +993,7 @@ reduce of the last sums and the rest of the solver's program.
 cycle after the last ``acc_valid``.
 
 The sweep latency from ``sweep_start`` to the first ``acc_valid`` follows
-from the partition's pipeline:
+from the partition's pipeline, shown here with two lanes:
 
 .. list-table::
    :header-rows: 1
@@ -995,9 +1016,10 @@ from the partition's pipeline:
    * - the lane sum's index, selection and addition registers
      - 3
 
-With two lanes the latency is therefore 32 x 128 / 2 + 17 = 2,065 cycles to
-the first ``acc_valid`` and 2,078 cycles to the last. The 32 rows are the
-tile's 128 rows over four partitions, which all run in the same cycles.
+With ``LANES`` lanes the latency is 32 x 128 / LANES + 17 cycles to the first
+``acc_valid``, 2,065 with two lanes and 4,113 with one, and the last
+``acc_valid`` comes 13 cycles after the first. The 32 rows are the tile's 128
+rows over four partitions, which all run in the same cycles.
 
 None of these counts depends on the tile's data, its parameters or the
 settings. The fetch, the lane pipeline and the readout run on fixed counters
@@ -1023,12 +1045,11 @@ The total is 5 + 4 x 2,255 + 3 x 2 + 3. ``TILE_CYCLES`` is therefore
 ``LOAD_CYCLES`` plus 9,034, which is 12,169 for a tile loaded without gaps.
 
 Only the fourth iteration can take longer, and only because of the previous
-record. While no record is waiting, its ``sweep_start`` comes 6,791 cycles
-after the last beat is accepted (5 + 3 x (2,255 + 2) + 15). If the previous
-record's beat 1 is still held then, ``sweep_start`` comes in the third cycle
-after the cycle that takes it. With ``E`` the cycle that accepts the tile's
-last beat and ``T`` the cycle that takes the previous record's beat 1, the
-fourth iteration, ``ITER_CYCLES`` and the count above all grow by
+record. With ``E`` the cycle that accepts the tile's last beat, its
+``sweep_start`` comes in cycle E + 6,791 (5 + 3 x (2,255 + 2) + 15), unless
+the previous record's beat 1 is taken after E + 6,788. ``sweep_start`` then
+comes in the third cycle after the cycle ``T`` that takes that beat. The
+fourth iteration, ``ITER_CYCLES`` and the count above therefore all grow by
 ``max(0, T + 3 - (E + 6,791))`` cycles. The wait for ``wr_busy`` and
 ``sweep_busy`` never acts. The bank writes of the last beat end within 4
 cycles, long before the first ``sweep_start`` 20 cycles after the last beat,
