@@ -6,6 +6,15 @@
 # layout what release 1.1 reached by ECO stages and the 1.5 GHz grade by
 # its settings, so that the routed levels are the final ones.
 
+# Clock trees
+# Low-Vt buffers: with regular-Vt ones the repaired RTL's partition tree
+# came out 43 ps longer than release 1.1's (mean 434 ps against 391 ps
+# at the slow corner), and the die's flat insertion reached 711.5 ps against
+# the specification's 650 ps, at the top's own registers, which the top
+# balances to the partitions.
+export RCF_CLOCK_VT := L
+GRADE_SETTINGS     := -s "RCF_CLOCK_VT=$(RCF_CLOCK_VT)"
+
 # Routed Vt ECO
 # Release 1.1's partition ended its sign-off with +0.1 ps of setup, so the
 # ECO also takes paths that meet the clock by less than its 10 ps margin to
@@ -15,8 +24,13 @@
 export ECO_FAST_PASS  := near
 export ECO_HOLD_GUARD := 15
 export ECO_HOLD_FLOOR := 8
-GRADE_SETTINGS     := -s "ECO_HOLD_GUARD=$(ECO_HOLD_GUARD)"
+GRADE_SETTINGS     += -s "ECO_HOLD_GUARD=$(ECO_HOLD_GUARD)"
 GRADE_ECO_SETTINGS := -s "ECO_FAST_PASS=$(ECO_FAST_PASS)" -s "ECO_HOLD_FLOOR=$(ECO_HOLD_FLOOR)"
+# The ports' own buffers are swapped too: with the first settings the
+# partition's two worst paths were its BIST status outputs (+2.4 and +4.9
+# ps), each through a regular-Vt port buffer of 110 ps.
+export ECO_SWAP_PORT_BUFFERS := 1
+GRADE_ECO_SETTINGS += -s "ECO_SWAP_PORT_BUFFERS=$(ECO_SWAP_PORT_BUFFERS)"
 
 # Hold ECO on each routed level, before the Vt ECO
 RCF_FIT_ROUTE_HOLD_MARGIN := 10

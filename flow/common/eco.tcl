@@ -29,9 +29,9 @@ if {$fast_vt ne "none"} {
 # margin. The second takes low-Vt cells to super-low Vt only on paths that
 # still fail, which the specification allows up to 32% of the cells.
 set margin [flow_setting ECO_SETUP_MARGIN]
-# A speed grade may keep cells whose hold slack at the fast corner is below
-# a guard in ps at their Vt, since a faster twin shortens the hold paths
-# through them too; none for release 1.1.
+# A build may keep cells whose hold slack at the fast corner is below a
+# guard in ps at their Vt, since a faster twin shortens the hold paths
+# through them too (ECO_HOLD_GUARD).
 set hold_guard [flow_setting ECO_HOLD_GUARD none]
 proc hold_slack_of {name} {
   set worst 1e9
@@ -46,7 +46,7 @@ proc hold_slack_of {name} {
 set block [ord::get_db_block]
 set db [ord::get_db]
 set swapped {}
-# A speed grade may swap the ports' own buffers too (ECO_SWAP_PORT_BUFFERS):
+# A build may swap the ports' own buffers too (ECO_SWAP_PORT_BUFFERS):
 # they are kept from repair, which would take them out, and a twin keeps them.
 set port_buffers [expr {[flow_setting ECO_SWAP_PORT_BUFFERS 0] == 1}]
 proc swap_near_paths {from to slack_max {ends_at {}}} {
@@ -101,8 +101,8 @@ proc swap_near_paths {from to slack_max {ends_at {}}} {
     }
   }
 }
-# A speed grade may take the second pass on every path within the margin,
-# met or not (ECO_FAST_PASS = near); release 1.1 takes it only on a miss.
+# A build may take the second pass on every path within the margin, met or
+# not (ECO_FAST_PASS = near); by default it takes it only on a miss.
 set fast_pass [flow_setting ECO_FAST_PASS failing]
 swap_near_paths R L $margin
 if {$fast_vt ne "none" && ([worst_slack -max -corner slow] < 0.0 || $fast_pass eq "near")} {

@@ -10,8 +10,10 @@ load_stage_corners place $corners
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Build the tree from the clock pin
-set clock_root_buffer BUFx12f_ASAP7_75t_R
-set clock_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# The buffers' threshold voltage is a flow setting (RCF_CLOCK_VT, R or L).
+set clock_vt [flow_setting RCF_CLOCK_VT R]
+set clock_root_buffer BUFx12f_ASAP7_75t_$clock_vt
+set clock_buffers [list BUFx4_ASAP7_75t_$clock_vt BUFx8_ASAP7_75t_$clock_vt BUFx12f_ASAP7_75t_$clock_vt]
 set clock_cluster_size 24
 set clock_cluster_diameter 30
 set clock_buffer_distance 60
