@@ -14,6 +14,7 @@ from lanes import partition_sums  # noqa: E402
 
 COLUMNS = 128
 STRIPE_ROWS = 36
+BEAT_ROWS = (0, 1, 2)
 
 
 def tile_stream():
@@ -92,18 +93,21 @@ def main():
             return 0
         return plane[tile_row][min(max(col, 0), COLUMNS - 1)]
 
-    with open(os.path.join(args.out, "window.hex"), "w") as out:
-        for y in range(32):
-            tile_y = 32 * args.partition + y
-            for x in range(COLUMNS):
-                ref_bits, edge_bits = 0, 0
-                for i in range(5):
-                    for j in range(5):
-                        shift = 8 * (5 * i + j)
-                        ref_bits |= pixel(ref, tile_y - 2 + i, x - 2 + j) << shift
-                        edge_bits |= pixel(edge, tile_y - 2 + i, x - 2 + j) << shift
-                word = (capture[tile_y][x] << 400) | (edge_bits << 200) | ref_bits
-                out.write(f"{word:0102x}\n")
+    def write_windows(path):
+        with open(path, "w") as out:
+            for y in range(32):
+                tile_y = 32 * args.partition + y
+                for x in range(COLUMNS):
+                    ref_bits, edge_bits = 0, 0
+                    for i in range(5):
+                        for j in range(5):
+                            shift = 8 * (5 * i + j)
+                            ref_bits |= pixel(ref, tile_y - 2 + i, x - 2 + j) << shift
+                            edge_bits |= pixel(edge, tile_y - 2 + i, x - 2 + j) << shift
+                    word = (capture[tile_y][x] << 400) | (edge_bits << 200) | ref_bits
+                    out.write(f"{word:0102x}\n")
+
+    write_windows(os.path.join(args.out, "window.hex"))
     print("expected windows: 4096 pixels")
 
     # Coefficients of one table step and lane parameters near b = 0.25, g = 1, o = 2
@@ -120,14 +124,33 @@ def main():
 
     # Expected sums from the reference model
     first = 32 * args.partition - 2
-    stripe_ref = [ref[first + t] for t in range(STRIPE_ROWS)]
-    stripe_edge = [edge[first + t] for t in range(STRIPE_ROWS)]
     stripe_capture = [capture[32 * args.partition + y] for y in range(32)]
-    sums = partition_sums(stripe_ref, stripe_edge, stripe_capture, row, lane_b, lane_g, lane_o)
-    with open(os.path.join(args.out, "sums.hex"), "w") as out:
-        for value in sums:
-            out.write(f"{value & ((1 << 48) - 1):012x}\n")
+
+    def write_sums(path):
+        stripe_ref = [ref[first + t] for t in range(STRIPE_ROWS)]
+        stripe_edge = [edge[first + t] for t in range(STRIPE_ROWS)]
+        sums = partition_sums(stripe_ref, stripe_edge, stripe_capture, row, lane_b, lane_g, lane_o)
+        with open(path, "w") as out:
+            for value in sums:
+                out.write(f"{value & ((1 << 48) - 1):012x}\n")
+
+    write_sums(os.path.join(args.out, "sums.hex"))
     print(f"expected sums: table step {step}, b {lane_b}, g {lane_g}, o {lane_o}")
+
+    # Rewrite beat 0 of stripe rows 0, 1 and 2 after the load, one at a time
+    # Each rewrite has its own windows and sums, counting the rewrites before it.
+    with open(os.path.join(args.out, "beats.hex"), "w") as beats_out:
+        for n, stripe in enumerate(BEAT_ROWS, start=1):
+            tile_row = first + stripe
+            for col in range(8):
+                ref[tile_row][col] = rng.randrange(256)
+                edge[tile_row][col] = rng.randrange(256)
+            data = beat_word(ref, edge, tile_row, 0)
+            beats_out.write(f"{(1 << 143) | (stripe << 136) | data:036x}\n")
+            write_windows(os.path.join(args.out, f"beat{n}_window.hex"))
+            write_sums(os.path.join(args.out, f"beat{n}_sums.hex"))
+    print(f"rewritten beats: stripe rows {', '.join(str(r) for r in BEAT_ROWS)}")
+
 
 if __name__ == "__main__":
     main()

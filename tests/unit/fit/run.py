@@ -45,8 +45,8 @@ def simulate(simulator, filelist, build, name, expect, extra, seed):
         handle.write(result.stdout)
     lines = result.stdout.splitlines()
     shown = [line for line in lines
-             if line.startswith(('load', 'coefficients', 'sweep', 'bist', 'FAIL', 'PASS', 'ERROR', '%Error'))]
-    for line in shown[:20]:
+             if line.startswith(('load', 'coefficients', 'sweep', 'busy', 'bist', 'FAIL', 'PASS', 'ERROR', '%Error'))]
+    for line in shown[:60]:
         print('   ' + line[:160])
     errors = any(line.startswith(('ERROR', '%Error', 'FATAL')) for line in lines)
     passed = result.returncode == 0 and not errors and any(line.startswith('PASS tb_rcf_fit') for line in lines)

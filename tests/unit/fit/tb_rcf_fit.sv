@@ -6,6 +6,7 @@ module tb_rcf_fit #(
 
   localparam int STREAM_CYCLES = 3136;
   localparam int PIXELS = 4096;
+  localparam int BEATS = 3;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
@@ -35,6 +36,7 @@ module tb_rcf_fit #(
   logic [407:0] expected [PIXELS];
   logic [305:0] parameters [1];
   logic [47:0]  sums [14];
+  logic [143:0] beats [BEATS];
 
   string data_dir;
   int    budget;
@@ -54,7 +56,16 @@ module tb_rcf_fit #(
   int    edge_pixels;
   int    clear_cycle;
   int    first_pixel_cycle;
-  int    idle_cycle;
+  int    busy_rise;
+  int    busy_fall;
+
+  // Beat monitor state
+  bit    beat_watch = 1'b0;
+  int    beat_cycle;
+  int    wr_busy_rise;
+  int    wr_busy_fall;
+  int    write_first;
+  int    write_last;
 
   always #5 clk = ~clk;
 
@@ -130,10 +141,10 @@ module tb_rcf_fit #(
       if (dut.pix_valid && first_pixel_cycle < 0) begin
         first_pixel_cycle = sweep_cycle;
       end
-      if (sweep_busy) begin
-        idle_cycle = -1;
-      end else if (idle_cycle < 0) begin
-        idle_cycle = sweep_cycle;
+      if (sweep_busy && busy_rise < 0) begin
+        busy_rise = sweep_cycle;
+      end else if (!sweep_busy && busy_rise >= 0 && busy_fall < 0) begin
+        busy_fall = sweep_cycle;
       end
       if (acc_valid) begin
         if (!sweep_busy) begin
@@ -153,6 +164,27 @@ module tb_rcf_fit #(
     end
   end
 
+  // Count cycles from a rewritten beat, with wr_busy and the bank writes
+  always @(posedge clk) begin
+    if (beat_watch) begin
+      beat_cycle++;
+      if (wr_busy && wr_busy_rise < 0) begin
+        wr_busy_rise = beat_cycle;
+      end else if (!wr_busy && wr_busy_rise >= 0 && wr_busy_fall < 0) begin
+        wr_busy_fall = beat_cycle;
+      end
+      if (|dut.bank_write) begin
+        if (write_first < 0) begin
+          write_first = beat_cycle;
+        end
+        write_last = beat_cycle;
+      end
+      if (beat_cycle == 20) begin
+        beat_watch = 1'b0;
+      end
+    end
+  end
+
   task automatic step(int cycles = 1);
     repeat (cycles) @(negedge clk);
   endtask
@@ -167,7 +199,8 @@ module tb_rcf_fit #(
     last_valid_cycle = -1;
     first_pixel_cycle = -1;
     clear_cycle = -1;
-    idle_cycle = -1;
+    busy_rise = -1;
+    busy_fall = -1;
     sum_words = 0;
     if (sweep_busy || wr_busy) begin
       fail("sweep_busy or wr_busy high before sweep_start");
@@ -204,8 +237,12 @@ module tb_rcf_fit #(
     if (clear_cycle != first_pixel_cycle - 1) begin
       fail("acc_clear is not one cycle before the first pixel");
     end
-    if (idle_cycle != last_valid_cycle + 1) begin
-      fail($sformatf("sweep_busy fell at cycle %0d, last acc_valid at %0d", idle_cycle, last_valid_cycle));
+    $display("sweep %0d: sweep_busy high in cycles s+%0d to s+%0d", pass, busy_rise, busy_fall - 1);
+    if (busy_rise != 1) begin
+      fail($sformatf("sweep_busy rose in cycle s+%0d, expected s+1", busy_rise));
+    end
+    if (busy_fall != last_valid_cycle + 1) begin
+      fail($sformatf("sweep_busy fell at cycle %0d, last acc_valid at %0d", busy_fall, last_valid_cycle));
     end
     if (sum_words != 14) begin
       fail($sformatf("%0d acc_valid cycles, expected 14", sum_words));
@@ -234,6 +271,48 @@ module tb_rcf_fit #(
       fail("wr_busy did not rise and fall around the load");
     end
     $display("load: %0d stream cycles written", STREAM_CYCLES);
+  endtask
+
+  // Rewrite one reference-and-edge beat, then sweep in the first cycle that
+  // wr_busy and sweep_busy allow; the sums must include the new beat
+  task automatic rewrite_beat(input int number);
+    int cycle;
+    int first_cycle;
+    int last_cycle;
+    $readmemh($sformatf("%s/beat%0d_window.hex", data_dir, number), expected);
+    if (check_sums) begin
+      $readmemh($sformatf("%s/beat%0d_sums.hex", data_dir, number), sums);
+    end
+    if (wr_busy || sweep_busy) begin
+      fail("wr_busy or sweep_busy high before the beat");
+    end
+
+    // Send the beat in cycle w
+    {wr_valid, wr_capture, wr_row, wr_addr, wr_data} = beats[number - 1];
+    beat_cycle = -1;
+    wr_busy_rise = -1;
+    wr_busy_fall = -1;
+    write_first = -1;
+    write_last = -1;
+    beat_watch = 1'b1;
+    step();
+    wr_valid = 1'b0;
+    if (!wr_busy) begin
+      fail($sformatf("wr_busy low in cycle w+1 after the beat to stripe row %0d", wr_row));
+    end
+
+    // Wait from cycle w+1 until both busy outputs are low
+    cycle = 1;
+    while ((wr_busy || sweep_busy) && cycle < 20) begin
+      step();
+      cycle++;
+    end
+    run_sweep(2 + number, first_cycle, last_cycle);
+    $display("busy: beat %0d to stripe row %0d: wr_busy high in cycles w+%0d to w+%0d, bank writes in w+%0d to w+%0d, sweep_start in w+%0d",
+             number, wr_row, wr_busy_rise, wr_busy_fall - 1, write_first, write_last, cycle);
+    if (write_last < 0 || wr_busy_fall <= write_last) begin
+      fail($sformatf("wr_busy fell in cycle w+%0d, last bank write in w+%0d", wr_busy_fall, write_last));
+    end
   endtask
 
   // Three beats in four cycles, more than the port takes
@@ -324,7 +403,9 @@ module tb_rcf_fit #(
     if (check_sums) begin
       $readmemh({data_dir, "/sums.hex"}, sums);
     end
-    if ($isunknown(stimulus[STREAM_CYCLES - 1]) || $isunknown(expected[PIXELS - 1]) || $isunknown(parameters[0])) begin
+    $readmemh({data_dir, "/beats.hex"}, beats);
+    if ($isunknown(stimulus[STREAM_CYCLES - 1]) || $isunknown(expected[PIXELS - 1]) || $isunknown(parameters[0])
+        || $isunknown(beats[BEATS - 1])) begin
       $fatal(1, "FAIL: test data in %s is missing or short", data_dir);
     end
     $display("tb_rcf_fit: LANES=%0d, data from %s", LANES, data_dir);
@@ -348,6 +429,9 @@ module tb_rcf_fit #(
         fail("the two sweeps took different cycle counts");
       end
       $display("sweep: first acc_valid %0d cycles and last %0d cycles after sweep_start", first_a, last_a);
+      for (int n = 1; n <= BEATS; n++) begin
+        rewrite_beat(n);
+      end
     end
     run_bist();
 
