@@ -692,6 +692,7 @@ flat-ir:
 unit-tests:
 	@$(RUN_CHECK) unit-fit python3 $(ROOT)/tests/unit/fit/run.py --build $(BUILD)/unit/fit
 	@$(RUN_CHECK) unit-solver python3 $(ROOT)/tests/unit/solver/run.py --build $(BUILD)/unit/solver
+	@$(RUN_CHECK) unit-top python3 $(ROOT)/tests/unit/top/run.py --build $(BUILD)/unit/top
 include $(ROOT)/flow/handoff.mk
 include $(ROOT)/flow/ir_eco.mk
 include $(ROOT)/flow/metal_eco.mk

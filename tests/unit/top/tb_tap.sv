@@ -4,9 +4,18 @@
 
 module tb_tap;
 
+  // Status sweep: the change starts SWEEP_FIRST_NS to SWEEP_FIRST_NS +
+  // (SWEEP_STEPS - 1) * SWEEP_STEP_NS before the Capture-DR edge, which is
+  // CAPTURE_NS after the sweep's reference edge
+  localparam real CLK_NS = 0.7407;
+  localparam real SKEW_NS = 0.5;
+  localparam real SWEEP_FIRST_NS = 0.3;
+  localparam real SWEEP_STEP_NS = 0.5;
+  localparam int  SWEEP_STEPS = 240;
+  localparam real CAPTURE_NS = 140.0;
+
   logic tck = 1'b0;
   logic trst_n = 1'b0;
-  logic tap_rst_n;
   logic tms = 1'b1;
   logic tdi = 1'b0;
   logic tdo;
@@ -19,10 +28,8 @@ module tb_tap;
 
   always #10 tck = !tck;
 
-  rcf_reset_sync u_rst_tap (.clk(tck), .async_rst_n(trst_n), .test_mode(1'b0), .sync_rst_n(tap_rst_n));
-
   rcf_tap u_tap (
-    .tck (tck), .tap_rst_n (tap_rst_n), .tap_tms (tms), .tap_tdi (tdi), .tap_tdo (tdo),
+    .tck (tck), .trst_n (trst_n), .tap_tms (tms), .tap_tdi (tdi), .tap_tdo (tdo),
     .bist_request (bist_request), .bist_running (bist_running), .bist_done (bist_done),
     .bist_failed (bist_failed)
   );
@@ -78,6 +85,75 @@ module tb_tap;
   task automatic check(input logic [63:0] value, input logic [63:0] expected, input string what);
     if (value !== expected) begin
       $display("FAIL: %s: 0x%0h, expected 0x%0h", what, value, expected);
+      errors++;
+    end
+  endtask
+
+  // Change each status bit after its own delay
+  task automatic change_status(input logic [2:0] new_status, input real running_ns, input real done_ns,
+                               input real failed_ns);
+    fork
+      begin
+        #(running_ns);
+        bist_running = new_status[0];
+      end
+      begin
+        #(done_ns);
+        bist_done = new_status[1];
+      end
+      begin
+        #(failed_ns);
+        bist_failed = new_status[2];
+      end
+    join
+  endtask
+
+  // Sweep a status change across the tck edges before a Capture-DR of MBIST.
+  // Every capture that shows done must show failed, since both runs fail.
+  task automatic sweep_status(input string name, input logic [2:0] old_status, input logic [2:0] new_status,
+                              input real running_ns, input real done_ns, input real failed_ns);
+    logic [63:0] data;
+    logic [2:0] status;
+    real lead;
+    int old_done;
+    int new_done;
+    int torn;
+    old_done = 0;
+    new_done = 0;
+    torn = 0;
+    for (int n = 0; n < SWEEP_STEPS; n++) begin
+      lead = SWEEP_FIRST_NS + n * SWEEP_STEP_NS;
+      {bist_failed, bist_done, bist_running} = old_status;
+      idle(6);
+      fork
+        begin
+          idle(4);
+          shift_dr(8, 64'd0, data);
+        end
+        begin
+          #(CAPTURE_NS - lead);
+          change_status(new_status, running_ns, done_ns, failed_ns);
+        end
+      join
+      status = data[3:1];
+      if (status[1] && !status[2]) begin
+        torn++;
+        if (torn <= 5) begin
+          $display("FAIL: %s: change %0.1f ns before Capture-DR, MBIST captured 0x%02h, done without failed",
+                   name, lead, data[7:0]);
+        end
+      end
+      if (status[1] == old_status[1]) begin
+        old_done++;
+      end else begin
+        new_done++;
+      end
+    end
+    $display("tb_tap: %s: %0d captures, %0d with done as before, %0d as after, %0d with done but not failed",
+             name, SWEEP_STEPS, old_done, new_done, torn);
+    errors += torn;
+    if (old_done == 0 || new_done == 0) begin
+      $display("FAIL: %s: the sweep did not reach both sides of the change", name);
       errors++;
     end
   endtask
@@ -141,6 +217,12 @@ module tb_tap;
     reset_by_tms();
     shift_dr(32, 64'd0, data);
     check(data[31:0], 32'h15243001, "IDCODE after trst_n");
+
+    // Skew the status bits around the tck edges
+    $display("tb_tap: BIST status sweeps");
+    shift_ir(4'b1000, captured);
+    sweep_status("end of a failing run", 3'b001, 3'b110, CLK_NS, 0.0, SKEW_NS);
+    sweep_status("start of a run after a failing run", 3'b110, 3'b001, 0.0, SKEW_NS, 0.0);
 
     if (errors != 0) begin
       $fatal(1, "tb_tap: FAIL (%0d errors)", errors);
