@@ -1124,6 +1124,27 @@ module rcf_tb;
     ahb_hwdata = 32'h0BAD_DA7A;
   endtask
 
+  // Pulse the AHB reset with the bus idle, release it just after a rising
+  // hclk edge (H0), and start a transfer with its address phase at the
+  // edge-th rising edge after the release
+  task automatic access_after_ahb_reset(input int edge_number, input logic write, input logic [15:0] addr,
+                                        input logic [31:0] data, output logic [31:0] rdata, output logic resp);
+    @(posedge hclk);
+    #(DRIVE_SKEW_NS);
+    assert_ahb_reset();
+    #(RESET_AHB_NS);
+    hresetn = 1'b1;
+    repeat (edge_number - 1) @(posedge hclk);
+    if (edge_number > 1)
+      #(DRIVE_SKEW_NS);
+    ahb_request_immediate = 1'b1;
+    rdata = 32'd0;
+    if (write)
+      ahb_write(addr, data, resp);
+    else
+      ahb_read(addr, rdata, resp);
+  endtask
+
   task automatic drive_idle_inputs();
     ingest_valid = 1'b0;
     ingest_first = 1'b0;
@@ -1519,6 +1540,20 @@ module rcf_tb;
     tap_move(1'b0);
     tap_check_idcode("after trst_n");
 
+    // Release trst_n just after a falling tck edge with TMS high, and scan
+    // IDCODE from the first rising edge on, with no extra edge in
+    // Test-Logic-Reset
+    tap_shift_ir(4'b1111, captured);
+    @(negedge tck);
+    #(DRIVE_SKEW_NS);
+    tap_tms = 1'b1;
+    trst_n = 1'b0;
+    #(RESET_TAP_NS);
+    trst_n = 1'b1;
+    @(posedge tck);
+    tap_move(1'b0);
+    tap_check_idcode("from the first tck edge after trst_n");
+
     // Pause in Pause-IR and Pause-DR and resume shifting after Exit2
     tap_shift_paused(1'b1, 4, 64'h1, data_out, 2);
     check_equal("IR capture across Pause-IR", data_out[31:0], 32'h1);
@@ -1791,6 +1826,8 @@ module rcf_tb;
     logic [31:0] data;
     logic resp;
     logic [31:0] old_b;
+    logic [31:0] old_lambda;
+    logic [31:0] new_lambda;
     load_case(0, "random2");
     write_table();
     write_config(0);
@@ -1861,6 +1898,33 @@ module rcf_tb;
       end
     join
     wait_records(1, 2 * TILE_LIMIT);
+
+    // Write LAMBDA and read ID at the first and second hclk edge after the
+    // AHB reset. An OKAY write must land and an OKAY read return ID.
+    reg_read(REG_LAMBDA, old_lambda);
+    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+      new_lambda = (edge_number == 1) ? 32'h3DCC_CCCD : 32'h3E4C_CCCD;
+      access_after_ahb_reset(edge_number, 1'b1, REG_LAMBDA, new_lambda, data, resp);
+      reg_read(REG_LAMBDA, data);
+      if (resp === 1'b0 && data !== new_lambda)
+        fail($sformatf("write of LAMBDA at hclk edge %0d after hresetn got OKAY, LAMBDA is %h, expected %h",
+                       edge_number, data, new_lambda));
+      else if (resp === 1'b1 && data !== old_lambda)
+        fail($sformatf("write of LAMBDA at hclk edge %0d after hresetn got ERROR, LAMBDA is %h, expected %h",
+                       edge_number, data, old_lambda));
+      else if (resp !== 1'b0 && resp !== 1'b1)
+        fail($sformatf("write of LAMBDA at hclk edge %0d after hresetn did not complete", edge_number));
+      note($sformatf("write of LAMBDA at hclk edge %0d after hresetn: response %b, LAMBDA %h", edge_number, resp, data));
+      old_lambda = data;
+    end
+    for (int edge_number = 1; edge_number <= 2; edge_number++) begin
+      access_after_ahb_reset(edge_number, 1'b0, REG_ID, 32'd0, data, resp);
+      if (resp === 1'b0 && data !== ID_VALUE)
+        fail($sformatf("read of ID at hclk edge %0d after hresetn got OKAY with %h", edge_number, data));
+      else if (resp !== 1'b0 && resp !== 1'b1)
+        fail($sformatf("read of ID at hclk edge %0d after hresetn did not complete", edge_number));
+      note($sformatf("read of ID at hclk edge %0d after hresetn: response %b, data %h", edge_number, resp, data));
+    end
     check_counts(1, 0);
   endtask
 
