@@ -12,7 +12,6 @@ module tb_ahb_crossing;
   logic        rst_n = 1'b0;
   logic        hresetn = 1'b0;
   logic        core_rst_n;
-  logic        ahb_rst_n;
 
   logic        hsel = 1'b0;
   logic [15:0] haddr = '0;
@@ -56,10 +55,9 @@ module tb_ahb_crossing;
   always #(HCLK_HALF) hclk = !hclk;
 
   rcf_reset_sync u_rst_core (.clk(clk), .async_rst_n(rst_n), .test_mode(1'b0), .sync_rst_n(core_rst_n));
-  rcf_reset_sync u_rst_ahb (.clk(hclk), .async_rst_n(hresetn), .test_mode(1'b0), .sync_rst_n(ahb_rst_n));
 
   rcf_ahb_slave u_ahb (
-    .hclk (hclk), .ahb_rst_n (ahb_rst_n), .clk (clk), .core_rst_n (core_rst_n),
+    .hclk (hclk), .hresetn (hresetn), .clk (clk), .core_rst_n (core_rst_n),
     .ahb_hsel (hsel), .ahb_haddr (haddr), .ahb_htrans (htrans), .ahb_hwrite (hwrite),
     .ahb_hsize (hsize), .ahb_hwdata (hwdata), .ahb_hready (hreadyout),
     .ahb_hreadyout (hreadyout), .ahb_hresp (hresp), .ahb_hrdata (hrdata),
@@ -314,6 +312,8 @@ module tb_ahb_crossing;
           hresetn = 1'b0;
           #16000;
           outstanding = 1'b0;
+          @(posedge hclk);
+          #100;
           hresetn = 1'b1;
         end
       join
