@@ -80,6 +80,13 @@ driver = "BUFx2_ASAP7_75t_R"
 
 # Crossings
 [[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.*"]
+modes = ["func"]
+reason = "trst_n resets the TAP's controller, instruction and request asynchronously (IEEE 1149.1). tap_tms is high while trst_n rises, so in Test-Logic-Reset every one of these registers takes its reset value again at the edge that may see the release, and none can change there"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n", "trst_n"]
 modes = ["func"]
@@ -108,6 +115,13 @@ modes = ["func", "bist"]
 reason = "the partitions' scan inputs reach only the SI pins of their first scan flops, which scan_en low deselects in these modes"
 
 # Crossings in the test modes
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["u_tap.*"]
+modes = ["bist"]
+reason = "as in func: the TAP's registers take their reset values again at the edge that may see the release of trst_n"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "trst_n"]
