@@ -6,6 +6,20 @@
 # layout what release 1.1 reached by ECO stages and the 1.5 GHz grade by
 # its settings, so that the routed levels are the final ones.
 
+# Outline and pins
+# Both levels keep release 1.1's outlines and pins (doc/specification.rst,
+# RTL freeze), so that release 1.2's abstracts replace release 1.1's. The
+# plans are generated from release 1.1's floorplan DEFs by
+# scripts/pin_plan.py; make own-checks compares the routed abstracts with
+# them (pins-fit, pins-top).
+export RCF_FIT_DIE  := 0 0 174.982 146.178
+export RCF_FIT_CORE := 1.08 1.08 173.88 144.99
+export RCF_FIT_PIN_PLAN := $(ROOT)/flow/pins/rcf_fit.tcl
+export RCF_TOP_PIN_PLAN := $(ROOT)/flow/pins/rcf_top.tcl
+GRADE_SETTINGS := -s "RCF_FIT_DIE=$(RCF_FIT_DIE)" -s "RCF_FIT_CORE=$(RCF_FIT_CORE)"
+GRADE_FIT_FLOORPLAN_INPUTS := $(RCF_FIT_PIN_PLAN)
+GRADE_TOP_FLOORPLAN_INPUTS := $(RCF_TOP_PIN_PLAN)
+
 # Clock trees
 # Low-Vt buffers: with regular-Vt ones the repaired RTL's partition tree
 # came out 43 ps longer than release 1.1's (mean 434 ps against 391 ps
@@ -13,7 +27,7 @@
 # the specification's 650 ps, at the top's own registers, which the top
 # balances to the partitions.
 export RCF_CLOCK_VT := L
-GRADE_SETTINGS     := -s "RCF_CLOCK_VT=$(RCF_CLOCK_VT)"
+GRADE_SETTINGS     += -s "RCF_CLOCK_VT=$(RCF_CLOCK_VT)"
 
 # Routed Vt ECO
 # Release 1.1's partition ended its sign-off with +0.1 ps of setup, so the

@@ -70,8 +70,8 @@ HANDOFF_TOP_DB     = $(TOP)/eco.odb
 # drop-in replacement. The plans are generated from run 16's floorplan DEFs
 # by scripts/pin_plan.py; make own-checks compares the routed abstracts'
 # outline and pins with release 1.1's (pins).
-export RCF_FIT_PIN_PLAN := $(ROOT)/flow/grades/g15_rcf_fit_pins.tcl
-export RCF_TOP_PIN_PLAN := $(ROOT)/flow/grades/g15_rcf_top_pins.tcl
+export RCF_FIT_PIN_PLAN := $(ROOT)/flow/pins/rcf_fit.tcl
+export RCF_TOP_PIN_PLAN := $(ROOT)/flow/pins/rcf_top.tcl
 GRADE_FIT_FLOORPLAN_INPUTS := $(RCF_FIT_PIN_PLAN)
 GRADE_TOP_FLOORPLAN_INPUTS := $(RCF_TOP_PIN_PLAN)
 
