@@ -14,7 +14,9 @@ requirements, the specification and a scratch build of the change, and the
 cases that it worked and found to hold are listed after the table. Later
 changes to the architecture or the RTL add rows here. Rows G1 to G5 come
 from the review of the 1.5 GHz grade's plan, read against release 1.1's
-measured figures; each names the run or test that covers it.
+measured figures; each names the run or test that covers it. Rows C1 to C4
+are the RTL changes at the ports after release 1.1, laid out and signed off
+as release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -301,6 +303,49 @@ measured figures; each names the run or test that covers it.
        f0c36b3 (README); the grade's sign-off runs took 52 and 68 minutes
        (runs/018_g15_grade.rst); its clean-checkout ``make signoff-g15``
        is not run yet
+   * - C1
+     - ``hresetn`` released just after rising ``hclk`` edge H0, then a
+       write of ``LAMBDA`` with its address phase at H1 or H2: OKAY with
+       no wait state and the write lost; a read of ``ID`` there returns 0
+       with OKAY. The slave's bus side was held by a two-stage
+       synchronizer for two edges after the pin.
+     - high
+     - The slave takes ``hresetn`` straight from the pin as a synchronous
+       reset, timed as an AHB input (AHB-Lite releases it after a rising
+       ``hclk`` edge); a register ``ahb_live`` carries it to the core
+       side's synchronizer.
+     - bench ``+test=reset_ahb`` (writes and reads at H1 and H2),
+       ``tests/unit/top`` (``ahb_crossing``)
+   * - C2
+     - ``trst_n`` released after a falling ``tck`` edge with ``tap_tms``
+       high, then TMS 1, 0, 1, 0, 0 and 32 shifts: ``tap_tdo`` gives 0, not
+       IDCODE, because the controller's synchronous reset from a two-stage
+       synchronizer still held at the second rising edge.
+     - high
+     - The TAP's controller, instruction and request take ``trst_n`` as an
+       asynchronous reset (IEEE 1149.1); the TAP is on no scan chain.
+     - bench ``+test=bist`` (IDCODE from the first edge after ``trst_n``)
+   * - C3
+     - A failing BIST run sets done and failed in one ``clk`` cycle; the
+       TAP took the three status bits through a flop pair each, so a
+       ``tck`` edge between the two bits' arrivals captured done without
+       failed and held it for a ``tck`` period.
+     - high
+     - The TAP keeps a new status only once two successive synchronized
+       samples agree; each bit's path is bounded to one ``clk`` period.
+     - ``tests/unit/top`` (``tap``: the status change swept over 240
+       positions before Capture-DR at a run's end and start, skewed by
+       0.5 ns)
+   * - C4
+     - A beat in cycle w and ``sweep_start`` in w + 1, while both busy
+       outputs were still low: wrong sums, because ``wr_busy`` rose only
+       in w + 2; and a second ``sweep_start`` in s + 1 was dropped,
+       because ``sweep_busy`` rose only in s + 2.
+     - high
+     - Each busy register is set from its input port too (``wr_valid``,
+       ``sweep_start``), so it is high in the cycle after the input.
+     - ``tests/unit/fit`` (busy cycles at both lane counts, and the sums
+       of a sweep started at the first cycle with both busy outputs low)
 
 The review also worked these cases and found that they held. The limit of
 2.4% at virus power is 3% at 1.25 times the load, shared as 0.8% in a

@@ -15,7 +15,7 @@ clk                    in   1      S     core clock, 740.7 ps
 hclk                   in   1      S     AHB clock, 2 ns, asynchronous
 tck                    in   1      S     TAP clock, 20 ns, asynchronous
 rst_n                  in   1      S     core reset, active low, asynchronous assert
-hresetn                in   1      S     AHB reset, active low, asynchronous assert
+hresetn                in   1      S     AHB reset, active low, synchronous to hclk
 trst_n                 in   1      S     TAP reset, active low, asynchronous assert
 ingest_valid           in   1      W     beat valid
 ingest_ready           out  1      W     beat accepted when valid and ready are high
@@ -70,6 +70,12 @@ requires, and leaves every register unchanged. These get ERROR:
 * ``TABLE_WRITE`` or ``TABLE_READ`` while a tile is in flight or BIST runs.
 
 A write to a read-only register is ignored and gets OKAY.
+
+``hresetn`` may fall at any time and must rise just after a rising edge of
+``hclk``, as AHB-Lite requires. The slave takes an address phase at every
+rising edge at which ``hresetn`` is high, the first one after the release
+included, and answers with ``ahb_hreadyout`` high at each edge at which
+``hresetn`` is low.
 
 Registers
 ~~~~~~~~~
@@ -144,7 +150,9 @@ TAP
 ~~~
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register, which
-captures ``0001``. Test-Logic-Reset selects IDCODE.
+captures ``0001``. Test-Logic-Reset selects IDCODE. ``trst_n`` puts the
+controller into Test-Logic-Reset at once, and the controller follows
+``tap_tms`` from the first rising edge of ``tck`` after ``trst_n`` rises.
 
 ===========  ======  ======================================================
 instruction  code    data register
@@ -158,6 +166,7 @@ The MBIST register captures bit 0 request, bit 1 running, bit 2 done, bit 3
 failed and zeros above. Update-DR loads bit 0 into the request. A rising
 request asks for one BIST run, which the core starts once no tile is in
 flight. Done and failed hold until the next run starts or the core is reset.
+A capture that shows done also shows the failed bit that the run ended with.
 ``trst_n`` clears the request.
 
 Partition ports
@@ -178,7 +187,10 @@ wr_row         in   6      stripe row 0 to 35 of a reference-and-edge beat
 wr_addr        in   8      beat ``j`` (bits 3:0) of a reference-and-edge
                            beat, or the captured macro's word address
 wr_data        in   128    beat
-wr_busy        out  1      bank writes pending
+wr_busy        out  1      bank writes pending, high from the cycle
+                           after ``wr_valid`` through the cycle after
+                           the beat's last bank write (w + 1 to w + 6
+                           for a beat in cycle w)
 coef_valid     in   1      load ``coef_data``
 coef_data      in   252    K in bits 125:0, K' in 251:126, class ``c`` at
                            ``21c`` within each half
@@ -187,7 +199,9 @@ param_b        in   18     bias, 12 fraction bits
 param_g        in   18     gain, 12 fraction bits
 param_o        in   18     offset, 8 fraction bits
 sweep_start    in   1      start a sweep (one cycle)
-sweep_busy     out  1      sweep or readout running
+sweep_busy     out  1      sweep or readout running, high from the
+                           cycle after ``sweep_start`` through the last
+                           ``acc_valid``
 acc_valid      out  1      a sum on ``acc_data``, 14 cycles in a row
 acc_data       out  48     the sums in index order
 bist_sel       in   1      macros driven by the BIST engine

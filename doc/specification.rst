@@ -321,14 +321,20 @@ trst_n   tck     TAP to Test-Logic-Reset, BIST request         2 tck periods
                  dropped                                       (40 ns)
 =======  ======  ============================================  ==================
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own clock. The partitions take the synchronized core
-reset as a synchronous reset. Every register but the reset synchronizers and
-the TAP is reset synchronously, because no scan flop has an asynchronous
-reset.
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer in ``clk``. The partitions take the synchronized core reset as
+a synchronous reset. ``hresetn`` rises just after a rising edge of ``hclk``,
+as AHB-Lite requires, so the AHB slave takes it straight from the pin as a
+synchronous reset and takes a transfer at the first rising edge after the
+release. ``trst_n`` resets the TAP asynchronously, as IEEE 1149.1 requires.
+Its release needs no synchronizer in ``tck``, because ``tap_tms`` is high
+while ``trst_n`` rises, and the controller then stays in Test-Logic-Reset
+whichever edge first sees the release. Every register but the core reset's
+synchronizer and the TAP is reset synchronously, because no scan flop has an
+asynchronous reset.
 
-With ``test_mode`` high each synchronizer is bypassed, so that the tester
-controls the resets directly. The bypass is a kit AND-OR cell
+With ``test_mode`` high the core reset's synchronizer is bypassed, so that
+the tester controls every reset directly. The bypass is a kit AND-OR cell
 (``AO22x1_ASAP7_75t_R``) rather than a multiplexer in RTL, because synthesis
 built the multiplexer with a consensus term through which the raw reset
 reached the registers with ``test_mode`` low. The cell has no such term, so
@@ -458,8 +464,8 @@ a script in ``make check`` or by a testbench assertion.
      - ``rcf_top/crossings.sdc``
      - all
      - bounds the AHB crossing and drops its hold check
-     - the request and acknowledge toggles and each side's reset pass
-       two-stage synchronizers, the request fields and the response are
+     - the request and acknowledge toggles and each side's reset state
+       pass two-stage synchronizers, the request fields and the response are
        held until the toggle has crossed, and the clocks have no phase
        relation
      - sign-off ``crossings`` and ``constrained``
@@ -471,14 +477,14 @@ a script in ``make check`` or by a testbench assertion.
      - the BIST request, the TAP reset and the BIST status bits pass
        two-stage synchronizers, and the clocks have no phase relation
      - sign-off ``crossings`` and ``constrained``
-   * - ``set_max_delay`` from ``rst_n`` (one ``clk`` period),
-       ``hresetn`` (one ``hclk`` period) and ``trst_n`` (10 ns), with
-       ``set_false_path -hold``
+   * - ``set_max_delay`` from ``rst_n`` (one ``clk`` period) and
+       ``trst_n`` (10 ns), with ``set_false_path -hold``
      - ``rcf_top/resets.sdc``
      - all
-     - bounds each reset port and drops its hold check
-     - each reset is asserted at any time and released through its own
-       ``rcf_reset_sync``, and the port has no clock
+     - bounds each asynchronous reset port and drops its hold check
+     - ``rst_n`` is released through ``rcf_reset_sync``, ``trst_n``
+       resets the TAP with ``tap_tms`` high and reaches the core through a
+       synchronizer, and neither port has a clock
      - sign-off ``crossings`` and ``constrained``
    * - ``set_false_path -from [get_ports scan_in*]``
      - ``rcf_top/scan_off.sdc``
@@ -671,6 +677,12 @@ sum, so that no reachable read leaves an array's range. The RTL is frozen again 
 with the database freeze. A later change of the RTL needs a reason from a
 report, a review or a failing test, entered in doc/design_review.rst.
 
+After release 1.1 the RTL changed at four ports, each for a failing case
+(rows C1 to C4 of doc/design_review.rst): the AHB slave's reset, the TAP's
+reset, the TAP's BIST status and the partition's busy outputs. Release 1.2
+lays both levels out again from that RTL, with the outlines and pins of
+release 1.1.
+
 After the freeze, the SRAM simulation models in ``rtl/sim`` gained a
 stuck-at fault that a plusarg switches on, for the bench's BIST failure
 check (commit bc9af10). They are not synthesized, and the design's RTL is
@@ -811,7 +823,7 @@ alone, each in ``flow/grades/g15.mk``:
   62% of the netlist; its starting utilization is 63.0%.
 - Pins: both levels place every signal pin where release 1.1 has it, from
   pin plans generated from release 1.1's floorplans
-  (``flow/grades/g15_rcf_*_pins.tcl``, ``scripts/pin_plan.py``); the own
+  (``flow/pins/rcf_*.tcl``, ``scripts/pin_plan.py``); the own
   checks ``pins-fit`` and ``pins-top`` hold each routed abstract to them.
 - Hold: after routing (and, at the top, after the shift-mode hold repair) a
   hold ECO (``flow/common/hold_eco.tcl``) buffers every output port whose
@@ -900,9 +912,11 @@ Crossings and resets
 The AHB crossing uses a request toggle from ``hclk`` and an acknowledge
 toggle from ``clk``, each passed through a two-stage synchronizer. A side
 takes a toggle only after it has read the same value on two edges in a row.
-The other side's reset is passed through a synchronizer too and falls no
-later than the toggle, so a reset of one side is always seen before its
-cleared toggle.
+The other side's reset state is passed through a synchronizer too (the
+synchronized core reset, and ``ahb_live``, a register that follows
+``hresetn``). It changes no later than the toggle, and the second sample
+covers a synchronizer that resolves one edge later, so a reset of one side
+is always seen before its cleared toggle.
 
 While the AHB side sees the core in reset, it holds its request toggle at
 zero. An access that is waiting when the core reset arrives ends with ERROR
@@ -913,11 +927,10 @@ An access that reached the core before an AHB reset completes in the core,
 and nothing else is written. The minimum reset lengths in the table above
 cover both directions, so they are unchanged.
 
-The TAP uses the synchronized ``trst_n`` as a synchronous reset. The reset
-must therefore stay low for at least one rising edge of ``tck``, which the
-minimum of two periods covers. Test-Logic-Reset reached by ``tap_tms``
-selects IDCODE but leaves the MBIST request bit as it is. Only ``trst_n``
-clears that bit.
+``trst_n`` resets the TAP's controller, its instruction and the MBIST
+request bit asynchronously, so it needs no ``tck`` edge while it is low.
+Test-Logic-Reset reached by ``tap_tms`` selects IDCODE but leaves the MBIST
+request bit as it is. Only ``trst_n`` clears that bit.
 
 BIST
 ~~~~
@@ -939,6 +952,14 @@ the sequencer's ``bist_select`` rises. One cycle after that, the five engines
 get their start pulse in the same cycle. Once every engine reports done, the
 select falls, done and failed are set (failed if any engine failed), and
 ``TABLE_CTRL`` bit 0 is cleared. The running bit falls one cycle later.
+
+The TAP takes running, done and failed into ``tck`` through a two-stage
+synchronizer each, and keeps a new value only once two successive samples
+agree. Each bit's path is bounded to one ``clk`` period, far below a ``tck``
+period, so two samples in a row never agree on a value that mixes bits from
+before and after a change. A capture that shows done therefore shows the
+failed bit that the run ended with, and a change reaches the MBIST
+register within five rising ``tck`` edges.
 
 Tile flow
 ~~~~~~~~~
