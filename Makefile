@@ -468,46 +468,26 @@ checks-begin:
 	@rm -rf $(BUILD)/checks
 	@mkdir -p $(BUILD)/checks
 
-# Whole sign-off outside CI: every level to GDS, the sign-off command on the
-# partition and then the top, and the project's own checks; then the static
-# drop ECO of both levels from the drop maps of those runs, the command on
-# the ECO's partition and top, and the own checks again on the ECO's layouts;
-# then the top's metal-only ECO on that top, the command on it and the own
-# checks on it. The partition's ECO layout and the metal-only ECO's top are
-# the final layouts, and the static drop ECO's top an intermediate one.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv. SIGNOFF_FINAL_ARGS goes to
-# the final levels alone, for example --release.
+# Whole sign-off outside CI: both levels to GDS, the sign-off command on the
+# partition and then the top, the equivalence, the project's own checks, the
+# scan flush and the flat drop. The routed levels are release 1.2's final
+# layouts. SIGNOFF_ARGS goes to both levels, for example --release --record
+# (--record renews runs/signoff.csv).
+# Release 1.1's static drop ECO (flow/ir_eco.mk) and metal-only ECO
+# (flow/metal_eco.mk) ran at its commit 249b79c. Release 1.2's layouts take
+# their grid changes from the floorplan, so the build no longer includes them.
 SIGNOFF_ARGS ?=
-SIGNOFF_FINAL_ARGS ?= $(SIGNOFF_ARGS)
-FINAL_LEVELS := rcf_fit_eco rcf_top_metal_eco
 
-.PHONY: signoff signoff-frozen signoff-final
+.PHONY: signoff
 signoff: checks-begin
-	-@$(MAKE) --no-print-directory signoff-frozen
-	-@$(MAKE) --no-print-directory signoff-final
-	@$(ROOT)/scripts/run_check.sh --summary $(BUILD)/checks
-
-signoff-frozen:
 	-@$(MAKE) --no-print-directory flow
-	-@$(MAKE) --no-print-directory signoff-run-rcf_fit
-	-@$(MAKE) --no-print-directory signoff-run-rcf_top
+	-@$(MAKE) --no-print-directory signoff-run-$(FIT_LEVEL)
+	-@$(MAKE) --no-print-directory signoff-run-$(TOP_LEVEL)
 	-@$(MAKE) --no-print-directory equivalence
 	-@$(MAKE) --no-print-directory own-checks
 	-@$(MAKE) --no-print-directory scan-flush
 	-@$(MAKE) --no-print-directory flat-ir
-
-signoff-final:
-	-@$(MAKE) --no-print-directory ir-eco-own-checks
-	-@$(MAKE) --no-print-directory signoff-run-rcf_fit_eco SIGNOFF_ARGS="$(SIGNOFF_FINAL_ARGS)"
-	-@$(MAKE) --no-print-directory signoff-open-rcf_top_eco
-	-@$(MAKE) --no-print-directory ir-eco-equivalence
-	-@$(MAKE) --no-print-directory ir-eco-scan-flush
-	-@$(MAKE) --no-print-directory flat-ir-eco
-	-@$(MAKE) --no-print-directory metal-eco-own-checks
-	-@$(MAKE) --no-print-directory signoff-run-rcf_top_metal_eco SIGNOFF_ARGS="$(SIGNOFF_FINAL_ARGS)"
-	-@$(MAKE) --no-print-directory metal-eco-equivalence
-	-@$(MAKE) --no-print-directory metal-eco-scan-flush
-	-@$(MAKE) --no-print-directory flat-ir-metal-eco
+	@$(ROOT)/scripts/run_check.sh --summary $(BUILD)/checks
 
 # The 1.5 GHz grade's whole sign-off: both grade levels to GDS in
 # build/g15, the sign-off command on the partition and then the top, the
@@ -518,15 +498,7 @@ signoff-final:
 signoff-g15:
 	@$(MAKE) --no-print-directory GRADE=g15 signoff-grade
 
-signoff-grade: checks-begin
-	-@$(MAKE) --no-print-directory flow
-	-@$(MAKE) --no-print-directory signoff-run-$(FIT_LEVEL)
-	-@$(MAKE) --no-print-directory signoff-run-$(TOP_LEVEL)
-	-@$(MAKE) --no-print-directory equivalence
-	-@$(MAKE) --no-print-directory own-checks
-	-@$(MAKE) --no-print-directory scan-flush
-	-@$(MAKE) --no-print-directory flat-ir
-	@$(ROOT)/scripts/run_check.sh --summary $(BUILD)/checks
+signoff-grade: signoff
 
 # Only SIGNOFF PASS passes here. An open item exits 0 from the command.
 signoff-run-%:
@@ -620,16 +592,12 @@ scan-flush-%: $(BUILD)/%/eco.odb $(FIT)/eco.odb
 # Pictures for the run records, from the layouts and drop files
 # The layouts are drawn 800 pixels wide, and each drop map spans the
 # level's limit: 0.8% in the partition, 1.6% at the top, 2.4% for the die.
-# The frozen layouts' maps come from their whole sign-off runs and the flat
-# analysis, the ECO's from the ECO levels' runs and flat-ir-eco; point the
-# folders elsewhere to draw another run's maps.
+# The maps come from the whole sign-off runs and the flat analysis; point
+# the folders elsewhere to draw another run's maps.
 RUN_PICTURES := $(ROOT)/runs
 RUN_PICTURE_FIT_IR     ?= $(SIGNOFF_OUT)/rcf_fit/ir
 RUN_PICTURE_TOP_IR     ?= $(SIGNOFF_OUT)/rcf_top/ir
 RUN_PICTURE_FLAT_IR    ?= $(FLAT_IR_DIR)
-RUN_PICTURE_FIT_ECO_IR ?= $(SIGNOFF_OUT)/rcf_fit_eco/ir
-RUN_PICTURE_TOP_ECO_IR ?= $(SIGNOFF_OUT)/rcf_top_eco/ir
-RUN_PICTURE_FLAT_ECO_IR ?= $(IR_ECO_FLAT_IR_DIR)
 
 # ir_maps FIT TOP FLAT SUFFIX: the drop maps of one layout of both levels
 ir_maps = for rail in VDD VSS; do \
@@ -642,7 +610,7 @@ ir_maps = for rail in VDD VSS; do \
 	    $(RUN_PICTURES)/die_flat_ir$(4)_$$lower.png --limit 2.4 --bin 2 --scale 2 || exit 1; \
 	done
 
-.PHONY: run-pictures run-pictures-eco
+.PHONY: run-pictures
 run-pictures:
 	@for stage in place eco; do \
 	  name=$$( [ $$stage = eco ] && echo routed || echo place ); \
@@ -653,15 +621,6 @@ run-pictures:
 	    PICTURE_OUT=$(RUN_PICTURES)/rcf_top_$$name.png $(VIEWER_RUN) $(ROOT)/flow/common/picture.tcl || exit 1; \
 	done
 	@$(call ir_maps,$(RUN_PICTURE_FIT_IR),$(RUN_PICTURE_TOP_IR),$(RUN_PICTURE_FLAT_IR),)
-
-# The ECO's layouts and drop maps
-run-pictures-eco:
-	@env LEVEL=rcf_fit LEVEL_DIR=$(FIT) PICTURE_STAGE=ir_eco PICTURE_WIDTH=800 \
-	  PICTURE_OUT=$(RUN_PICTURES)/rcf_fit_ir_eco.png $(VIEWER_RUN) $(ROOT)/flow/common/picture.tcl
-	@env LEVEL=rcf_top LEVEL_DIR=$(TOP) PICTURE_STAGE=ir_eco PICTURE_WIDTH=800 ECO_FAST_LEF=$(ECO_FAST_LEF) \
-	  BLOCK_DIR=$(FIT)/ir_eco_views PICTURE_OUT=$(RUN_PICTURES)/rcf_top_ir_eco.png \
-	  $(VIEWER_RUN) $(ROOT)/flow/common/picture.tcl
-	@$(call ir_maps,$(RUN_PICTURE_FIT_ECO_IR),$(RUN_PICTURE_TOP_ECO_IR),$(RUN_PICTURE_FLAT_ECO_IR),_eco)
 
 # Flat static drop of the die, after both whole sign-off runs
 # The partitions' cells and grids are copied into the top, each instance at
@@ -697,8 +656,6 @@ unit-tests:
 	@$(RUN_CHECK) unit-solver python3 $(ROOT)/tests/unit/solver/run.py --build $(BUILD)/unit/solver
 	@$(RUN_CHECK) unit-top python3 $(ROOT)/tests/unit/top/run.py --build $(BUILD)/unit/top
 include $(ROOT)/flow/handoff.mk
-include $(ROOT)/flow/ir_eco.mk
-include $(ROOT)/flow/metal_eco.mk
 include $(ROOT)/flow/grade.mk
 
 # Run a script of your own in a level's session, with the flow's settings:

@@ -1,11 +1,13 @@
 # Speed grades
 #
-# Release 1.1 is the default build. A grade builds the same RTL at another
+# Release 1.2 is the default build. A grade builds the same RTL at another
 # clock in its own folder, with its own constraint values, flow settings and
 # sign-off configurations: make GRADE=g15 ... builds in $(BUILD_ROOT)/g15.
 # The grade's settings are in flow/grades/GRADE.mk.
 
-# Release 1.1's final layouts, which the baseline timing reads
+# Release 1.1's final layouts, which the baseline timing reads. They are
+# built by release 1.1's commit 249b79c, whose build includes the ECO stages;
+# point RELEASE_BUILD at such a build.
 RELEASE_BUILD ?= $(BUILD_ROOT)
 
 # Baseline timing of release 1.1's final routed levels at the 1.5 GHz grade's

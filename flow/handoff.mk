@@ -1,12 +1,11 @@
 # Hand-off views of both levels
 
 # Final databases
-# Each level's views are written from its database alone: the partition's
-# static drop ECO layout and the top's metal-only ECO layout, which builds on
-# the partition's ECO views. Set HANDOFF_UPDATE_DB empty to take the
+# Each level's views are written from its database alone: the routed
+# layout after the Vt ECO. Set HANDOFF_UPDATE_DB empty to take the
 # databases as they stand, without bringing the flow up to date first.
-HANDOFF_FIT_DB    ?= $(FIT)/ir_eco.odb
-HANDOFF_TOP_DB    ?= $(TOP)/metal_eco.odb
+HANDOFF_FIT_DB    ?= $(FIT)/eco.odb
+HANDOFF_TOP_DB    ?= $(TOP)/eco.odb
 HANDOFF_UPDATE_DB ?= yes
 handoff_db         = $(if $(HANDOFF_UPDATE_DB),$(1))
 

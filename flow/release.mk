@@ -63,7 +63,3 @@ GRADE_TOP_GRID_SETTINGS := -s "RCF_V6_CUT_PITCH=$(RCF_V6_CUT_PITCH)"
 FIT_GDS_EXTRA   = $(ECO_FAST_GDS)
 FIT_LEF_EXTRA   = $(ECO_FAST_LEF)
 FIT_PICTURE_ENV = ECO_FAST_LEF=$(ECO_FAST_LEF)
-
-# Hand-off from the routed levels after their Vt ECO
-HANDOFF_FIT_DB = $(FIT)/eco.odb
-HANDOFF_TOP_DB = $(TOP)/eco.odb
