@@ -45,6 +45,12 @@ GRADE_ECO_SETTINGS := -s "ECO_FAST_PASS=$(ECO_FAST_PASS)" -s "ECO_HOLD_FLOOR=$(E
 # ps), each through a regular-Vt port buffer of 110 ps.
 export ECO_SWAP_PORT_BUFFERS := 1
 GRADE_ECO_SETTINGS += -s "ECO_SWAP_PORT_BUFFERS=$(ECO_SWAP_PORT_BUFFERS)"
+# Paths from the input ports get a margin of 30 ps: the partition's first
+# layout met its input paths by 14 ps in the flow and missed them by up to
+# 4.2 ps at sign-off, whose extraction read the long wires from the pins
+# and their buffers up to 15 ps slower.
+export ECO_INPUT_MARGIN := 30
+GRADE_ECO_SETTINGS += -s "ECO_INPUT_MARGIN=$(ECO_INPUT_MARGIN)"
 
 # Hold ECO on each routed level, before the Vt ECO
 RCF_FIT_ROUTE_HOLD_MARGIN := 10

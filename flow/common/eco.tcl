@@ -49,13 +49,12 @@ set swapped {}
 # A build may swap the ports' own buffers too (ECO_SWAP_PORT_BUFFERS):
 # they are kept from repair, which would take them out, and a twin keeps them.
 set port_buffers [expr {[flow_setting ECO_SWAP_PORT_BUFFERS 0] == 1}]
-proc swap_near_paths {from to slack_max {ends_at {}}} {
+proc swap_near_paths {from to slack_max {path_args {}}} {
   global block db swapped hold_guard port_buffers
   set done {}
-  set to_pins [expr {[llength $ends_at] > 0 ? [list -to $ends_at] : {}}]
   for {set round 1} {$round <= 20} {incr round} {
     set ends [find_timing_paths -path_delay max -corner slow -slack_max $slack_max \
-      -group_path_count 500 -endpoint_path_count 1 {*}$to_pins]
+      -group_path_count 500 -endpoint_path_count 1 {*}$path_args]
     if {[llength $ends] == 0} {
       break
     }
@@ -115,8 +114,17 @@ if {$fast_vt ne "none" && ([worst_slack -max -corner slow] < 0.0 || $fast_pass e
 # below the top's own.
 set output_margin [flow_setting ECO_OUTPUT_MARGIN none]
 if {$output_margin ne "none" && $fast_vt ne "none"} {
-  swap_near_paths R L $output_margin [all_outputs]
-  swap_near_paths L $fast_vt $output_margin [all_outputs]
+  swap_near_paths R L $output_margin [list -to [all_outputs]]
+  swap_near_paths L $fast_vt $output_margin [list -to [all_outputs]]
+}
+
+# A build may give the paths from the input ports a margin of their own
+# (ECO_INPUT_MARGIN, ps): sign-off's extraction read the partition's long
+# input wires and their buffers up to 15 ps slower than the flow's.
+set input_margin [flow_setting ECO_INPUT_MARGIN none]
+if {$input_margin ne "none" && $fast_vt ne "none"} {
+  swap_near_paths R L $input_margin [list -from [all_inputs -no_clocks]]
+  swap_near_paths L $fast_vt $input_margin [list -from [all_inputs -no_clocks]]
 }
 
 # Give back the swaps on hold paths that fell below a floor
