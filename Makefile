@@ -431,17 +431,19 @@ RUN_CHECK     = $(ROOT)/scripts/run_check.sh $(BUILD)/checks
 
 # The CI entry: every check below, then one closing count
 # The sign-off command's RTL checks of each level need no layout, so they run
-# beside the flow, in three streams. The 1.5 GHz grade's flow, early sign-off
-# runs and own checks run as a fourth stream in build/g15; the grade has the
-# same RTL and bench, so its RTL checks are release 1.1's.
+# beside the flow, in three streams. The 1.5 GHz grade is signed off at
+# release 1.1's RTL and is not closed at release 1.2's, so CI leaves it out;
+# make check-g15 runs its flow, early sign-off runs and own checks in
+# build/g15.
 check: checks-begin
-	@rm -rf $(BUILD_ROOT)/g15/checks
-	-@$(MAKE) --no-print-directory -j4 check-rtl-rcf_fit check-rtl-rcf_top check-layout check-g15
-	@$(ROOT)/scripts/run_check.sh --summary $(BUILD)/checks $(BUILD_ROOT)/g15/checks
+	-@$(MAKE) --no-print-directory -j3 check-rtl-rcf_fit check-rtl-rcf_top check-layout
+	@$(ROOT)/scripts/run_check.sh --summary $(BUILD)/checks
 
 .PHONY: check-g15 check-layout-grade
 check-g15:
+	@rm -rf $(BUILD_ROOT)/g15/checks
 	-@$(MAKE) --no-print-directory GRADE=g15 check-layout-grade
+	@$(ROOT)/scripts/run_check.sh --summary $(BUILD_ROOT)/g15/checks
 
 check-layout-grade:
 	@mkdir -p $(BUILD)/checks
