@@ -65,11 +65,12 @@ difference out of your share of the budget.
 
 The insertion delay from the ``clk`` port to any register of either level
 must stay at or below 650 ps, and the skew over all registers of all levels
-at or below 120 ps (:doc:`specification`, Targets). On the final (ECO)
-layouts, run 12 measured an insertion delay of 566.5 to 623.9 ps over the
-47,749 ``clk`` registers of all levels, a skew of 57.4 ps at the slow corner
-and 21.9 ps at the fast corner, and ``hclk`` at 616.0 to 617.6 ps
-(``make ir-eco-flat``, ``scripts/flat_check.py``).
+at or below 120 ps (:doc:`specification`, Targets). On release 1.2's
+layouts, run 20 measured an insertion delay of 446.8 to 471.4 ps over the
+47,749 ``clk`` registers of all levels, a skew of 24.6 ps at the slow corner
+and 27.5 ps at the fast corner, and ``hclk`` at 453.8 to 456.2 ps (``make
+flat-top``, ``scripts/flat_check.py``). Both levels' clock trees use
+low-Vt buffers.
 
 Resets
 ------

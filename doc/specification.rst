@@ -767,11 +767,28 @@ Release 1.1 (runs/015_release_1_1.rst) signs off the partition's static
 drop ECO and the metal-only ECO's top with ``--release``; the top's drop is
 1.391% on VDD and 1.379% on VSS.
 
+Release 1.2
+-----------
+
+Release 1.2 takes the RTL of rows C1 to C4 of doc/design_review.rst. Its
+changes add and rewire logic at four ports, which has no metal-only form,
+so both levels are laid out again from synthesis rather than changed by ECO.
+They keep release 1.1's outlines and pins (``flow/pins/``). The top's
+floorplan builds every V6 supply array under its M7 full, as release 1.1's
+metal-only ECO did, the clock trees use low-Vt buffers, and a hold ECO and
+the threshold-voltage ECO close each routed level (``flow/release.mk``).
+The routed levels are the final layouts: ``signoff/rcf_fit.toml`` and
+``signoff/rcf_top.toml`` judge them with ``--release``, and the hand-off
+views are written from them. The static drop ECO and the metal-only ECO
+above are release 1.1's and run at its commit 249b79c.
+
 Speed grades
 ------------
 
-Release 1.1 runs clk at 1.35 GHz (740.7 ps) and is the default build. The
-1.5 GHz grade builds the same RTL and bench at 666.6 ps in the func and bist
+Release 1.2 runs clk at 1.35 GHz (740.7 ps) and is the default build. The
+1.5 GHz grade is signed off on release 1.1's RTL and bench (run 18); built
+from release 1.2's RTL it misses timing (runs/020_release_1_2.rst), so it
+is not released. The grade builds the RTL and bench at 666.6 ps in the func and bist
 modes, as levels ``rcf_fit_g15`` and ``rcf_top_g15`` with their own locked
 limits (``signoff/rcf_fit_g15.limits.toml``, ``signoff/rcf_top_g15.limits.toml``)
 and sign-off configurations (``signoff/rcf_fit_g15.toml``,

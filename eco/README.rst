@@ -1,6 +1,12 @@
 Static drop ECO
 ===============
 
+These ECOs are release 1.1's. They run on the layouts of its commit
+249b79c, whose build includes them (``flow/ir_eco.mk``,
+``flow/metal_eco.mk``). Release 1.2 lays both levels out again with the
+top's full V6 arrays in its floorplan, and its build does not include
+them.
+
 After the first sign-off, the static-drop hot spots of both levels are
 cleared on the frozen routed layouts, ``build/<level>/eco.odb`` (the routed
 layout after the threshold-voltage swap). The ECO adds power straps and

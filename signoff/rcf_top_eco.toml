@@ -1,4 +1,5 @@
 # Dervock-RCF top level sign-off, static drop ECO
+# Release 1.1's ECO level, built at commit 249b79c; release 1.2's build has no ECO level.
 # The ECO adds straps and vias in the hot windows of the top's own cells in
 # the frozen layout's drop map, moves clustered leaf clock buffers and routes
 # the nets that they cut again (eco/README.rst). The partitions are the

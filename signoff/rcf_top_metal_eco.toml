@@ -1,4 +1,5 @@
 # Dervock-RCF top level sign-off, metal-only ECO
+# Release 1.1's ECO level, built at commit 249b79c; release 1.2's build has no ECO level.
 # The ECO fills the supply via arrays between the top's M7 and the M6 below
 # it, over the partitions' power pins and over the top's own grid, and
 # changes no cell and no other layer (eco/README.rst). The partitions are the
