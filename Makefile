@@ -616,7 +616,7 @@ ir_maps = for rail in VDD VSS; do \
 run-pictures:
 	@for stage in place eco; do \
 	  name=$$( [ $$stage = eco ] && echo routed || echo place ); \
-	  env LEVEL=rcf_fit LEVEL_DIR=$(FIT) PICTURE_STAGE=$$stage PICTURE_WIDTH=800 \
+	  env LEVEL=rcf_fit LEVEL_DIR=$(FIT) PICTURE_STAGE=$$stage PICTURE_WIDTH=800 ECO_FAST_LEF=$(ECO_FAST_LEF) \
 	    PICTURE_OUT=$(RUN_PICTURES)/rcf_fit_$$name.png $(VIEWER_RUN) $(ROOT)/flow/common/picture.tcl || exit 1; \
 	  env LEVEL=rcf_top LEVEL_DIR=$(TOP) PICTURE_STAGE=$$stage PICTURE_WIDTH=800 ECO_FAST_LEF=$(ECO_FAST_LEF) \
 	    BLOCK_DIR=$$( [ $$stage = eco ] && echo $(FIT)/routed_views || echo $(FIT)/views ) \
