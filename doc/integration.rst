@@ -327,9 +327,9 @@ corner from bumps 50 to 70 um away. The corners therefore hold no macro.
 Power and static drop
 ---------------------
 
-At the virus workload a partition draws 74.96 mW and the whole die
-317.26 mW (sign-off ``power`` of the ECO levels, run 12). The kit's typical
-Liberty puts each of the 42 SRAM macros at about 3.8 mW of that.
+At the virus workload a partition draws 74.36 mW and the whole die
+314.61 mW (sign-off ``power``, run 20). The kit's typical Liberty puts each
+of the 42 SRAM macros at about 3.8 mW of that.
 
 Static drop at 1.25 times virus power must stay within 3% per rail, which is
 2.4% at virus power, shared as 0.8% in a partition and 1.6% at the top. The
@@ -339,60 +339,34 @@ each cell at the power of its level's sign-off run and feeds the die at the
 bump points above. It gives the die's drop and the top's share of it, which
 is the flat drop less the same cell's drop in the partition's own run.
 
-The delivered layouts are the partition's static drop ECO and the top's
-metal-only ECO on the top's static drop ECO (eco/README.rst). The static
-drop ECO added straps and vias in the hot windows of the frozen layouts and
-moved two leaf clock buffers at the top. The metal-only ECO then filled
-every V6 supply array under the top's M7: over the partitions' M6 power
-pins 25,920 arrays went from 10 to 35 cuts, over the top's own M6 straps
-1,460 arrays from 6 to 15 cuts, at the deck's cut spacing on the arrays'
-grid. It kept every M6 and M7 shape, added no cell and moved no signal
-wire, so timing, extracted wires and the abstract's pins are those of the
-static drop ECO's top (runs/014_metal_eco.rst). Figures at virus power,
-frozen layouts (run 11), static drop ECO (runs 12 and 13), metal-only ECO
-(run 15, runs/015_release_1_1.rst):
+The delivered layouts are release 1.2's routed levels. The top's floorplan
+builds every V6 supply array under its M7 full, at the deck's cut spacing on
+the arrays' grid, as release 1.1's metal-only ECO did (runs/014_metal_eco.rst);
+neither level has an ECO stage. Figures at virus power (run 20,
+runs/020_release_1_2.rst; release 1.1's are in runs/015_release_1_1.rst):
 
 =====================================  ===============  ===============  =====  ==========================
 figure, at virus power                 VDD              VSS              limit  analysis
 =====================================  ===============  ===============  =====  ==========================
-partition's own drop, frozen           0.464%           0.585%           0.8%   sign-off ``ir``, rcf_fit
-partition's own drop, final            0.442%           0.518%           0.8%   sign-off ``ir``, rcf_fit_eco
-top's drop, frozen                     1.469%           1.461%           1.6%   sign-off ``ir``, rcf_top
-top's drop, static drop ECO            1.470%           1.461%           1.6%   sign-off ``ir``, rcf_top_eco
-top's drop, final                      1.391%           1.379%           1.6%   sign-off ``ir``, rcf_top_metal_eco
-die, flat, frozen                      0.929%           0.972%           2.4%   ``make flat-ir``
-die, flat, static drop ECO             0.889%           0.905%           2.4%   ``make flat-ir-eco``
-die, flat, final                       0.883%           0.900%           2.4%   ``make flat-ir-metal-eco``
-top's share of the flat drop, frozen   0.908%           0.878%           1.6%   ``make flat-ir``
-top's share, static drop ECO           0.667%           0.675%           1.6%   ``make flat-ir-eco``
-top's share, final                     0.652%           0.666%           1.6%   ``make flat-ir-metal-eco``
+partition's own drop                   0.633%           0.514%           0.8%   sign-off ``ir``, rcf_fit
+top's drop                             1.379%           1.367%           1.6%   sign-off ``ir``, rcf_top
+die, flat                              0.97%             0.88%             2.4%   ``make flat-ir``
+top's share of the flat drop           0.80%             0.82%             1.6%   ``make flat-ir``
 =====================================  ===============  ===============  =====  ==========================
 
 The sign-off command loads each partition at one node per M6 pin strap, and
 the top's worst points are such nodes (``u_fit2`` on VDD, ``u_fit1`` on
 VSS). Their drop lies mostly in M8 and M9 between the bumps and the node
-(about 8.3 mV of 10.3 mV, run 14) and in the V6 array under the node, which
-the static drop ECO did not change; the metal-only ECO's full arrays took
-0.54 mV off the VDD node and 0.57 mV off the VSS node. M8 and M9 are at the
-deck's widest strap with gaps too narrow for another, and M9 carries the
-bumps, so the rest of the top's drop stays with the bump plan. If you add
-a supply connection over a partition, keep the V6 arrays full: their cuts
-sit on the arrays' own grid at 0.048 um spacing.
+and in the V6 array under the node (run 14). M8 and M9 are at the deck's
+widest strap with gaps too narrow for another, and M9 carries the bumps, so
+the rest of the top's drop stays with the bump plan. If you add a supply
+connection over a partition, keep the V6 arrays full: their cuts sit on the
+arrays' own grid at 0.048 um spacing.
 
-``make run-pictures``, ``make run-pictures-eco`` and ``make
-run-pictures-metal-eco`` draw the maps. Each map's scale spans its level's
-limit.
-
-===================  =============================  =================================  =======================================
-map                  frozen (run 11)                static drop ECO (run 12)           final (run 15)
-===================  =============================  =================================  =======================================
-partition, own drop  ``runs/rcf_fit_ir_vdd.png``,   ``runs/rcf_fit_ir_eco_vdd.png``,   (the static drop ECO's)
-                     ``runs/rcf_fit_ir_vss.png``    ``runs/rcf_fit_ir_eco_vss.png``
-top, sign-off model  ``runs/rcf_top_ir_vdd.png``,   ``runs/rcf_top_ir_eco_vdd.png``,   ``runs/rcf_top_ir_metal_eco_vdd.png``,
-                     ``runs/rcf_top_ir_vss.png``    ``runs/rcf_top_ir_eco_vss.png``    ``runs/rcf_top_ir_metal_eco_vss.png``
-die, flat            ``runs/die_flat_ir_vdd.png``,  ``runs/die_flat_ir_eco_vdd.png``,  ``runs/die_flat_ir_metal_eco_vdd.png``,
-                     ``runs/die_flat_ir_vss.png``   ``runs/die_flat_ir_eco_vss.png``   ``runs/die_flat_ir_metal_eco_vss.png``
-===================  =============================  =================================  =======================================
+``make run-pictures`` draws the maps; run 20's are ``runs/r12_rcf_fit_ir_vdd.png``
+and ``runs/r12_rcf_fit_ir_vss.png`` (the partition's own drop, scaled to
+0.8%), ``runs/r12_rcf_top_ir_*.png`` (the top, 1.6%) and
+``runs/r12_die_flat_ir_*.png`` (the die, flat, 2.4%).
 
 1.5 GHz grade
 -------------

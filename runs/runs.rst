@@ -422,6 +422,50 @@ overflow and the detailed router's DRC count. Area is the die.
      - 0
      - 25,579 / 138,150
      - :doc:`019_release_1_1_rebuild`
+   * - 20
+     - 77d008b
+     - rcf_top, attempt 1
+     - routed, Vt ECO; flat insertion 711.5 ps, over 650 ps
+     - +20.8 (flow)
+     - 0
+     - +12.5 (fast, flow)
+     - 0
+     - 0
+     - 138,150
+     - :doc:`020_release_1_2`
+   * - 20
+     - 2629ec5
+     - rcf_fit, attempt 3
+     - routed, Vt ECO; sign-off ``slack``
+     - -4.2 (sign-off), +10.0 (flow)
+     - -13.6
+     - +13.6 (fast, flow)
+     - 0
+     - 0
+     - 25,579
+     - :doc:`020_release_1_2`
+   * - 20
+     - 058c12c
+     - rcf_fit
+     - sign-off, ``--release``
+     - +17.7
+     - 0
+     - +12.2 (fast)
+     - 0
+     - 0
+     - 25,579
+     - :doc:`020_release_1_2`
+   * - 20
+     - 058c12c
+     - rcf_top
+     - sign-off, ``--release``
+     - +19.8
+     - 0
+     - +12.2 (fast)
+     - 0
+     - 0
+     - 138,150
+     - :doc:`020_release_1_2`
 
 The commit is the one whose files the run used.
 
@@ -485,3 +529,8 @@ sign-off runs, and ``signoff.csv`` the figures that runs 11 and 12
 recorded (run 13's recording runs left it unchanged). Drawn again from
 run 13 (``make run-pictures run-pictures-eco`` in its clone), all 18
 pictures came out byte for byte the same.
+
+Run 20 is release 1.2: both levels laid out again from the repaired RTL and
+signed off with ``--release`` (``020_release_*.txt``), after partial runs
+with ``--record`` renewed ``signoff.csv``. Its pictures carry the prefix
+``r12_`` (``make run-pictures RUN_PICTURES=FOLDER``, copied here).
