@@ -350,8 +350,8 @@ figure, at virus power                 VDD              VSS              limit  
 =====================================  ===============  ===============  =====  ==========================
 partition's own drop                   0.633%           0.514%           0.8%   sign-off ``ir``, rcf_fit
 top's drop                             1.379%           1.367%           1.6%   sign-off ``ir``, rcf_top
-die, flat                              0.97%             0.88%             2.4%   ``make flat-ir``
-top's share of the flat drop           0.80%             0.82%             1.6%   ``make flat-ir``
+die, flat                              0.97%            0.88%            2.4%   ``make flat-ir``
+top's share of the flat drop           0.80%            0.82%            1.6%   ``make flat-ir``
 =====================================  ===============  ===============  =====  ==========================
 
 The sign-off command loads each partition at one node per M6 pin strap, and
