@@ -150,11 +150,16 @@ insertion of 533.1 ps, but the partition missed its BIST status output by
 kept. The grade stays signed off at release 1.1's RTL (run 18), and
 ``make check`` no longer runs its stream.
 
+CI's run from a clean clone of commit 9866396 (same layout files) rebuilt
+both routed layouts byte for byte equal to the ones judged here
+(``build/rcf_fit/eco.def`` and ``build/rcf_top/eco.def``).
+
 Not done
 --------
 
 - ``make signoff`` as one command from a clean checkout: its steps ran one
-  at a time on this session's build of the same files.
+  at a time on this session's build of the same files, which a clean clone
+  rebuilds byte for byte (above).
 - DRC ran on the command's sample of windows (54 of the partition's 270).
 - Release 1.1's static drop ECO and metal-only ECO were not run on these
   layouts; both levels meet their drop limits without them.
