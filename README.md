@@ -17,8 +17,9 @@ facing their pin channel, and the M7 to M9 power straps.
 `runs/r12_rcf_fit_routed.png` shows the partition, and `runs/r12_*_ir_*.png`
 the static drop of each level and of the die.
 
-**Status.** Release 1.2 is commit 058c12c (later commits change documents, run records and comments only). It repairs four faults at
-the ports (rows C1 to C4 of `doc/design_review.rst`): an AHB transfer in the
+**Status.** Release 1.2 is commit 058c12c; later commits change documents,
+run records, comments and the Makefile's picture target only. It repairs
+four faults at the ports (rows C1 to C4 of `doc/design_review.rst`): an AHB transfer in the
 first `hclk` cycles after `hresetn` rose was answered OKAY and not carried
 out, the TAP ignored TMS on the first rising `tck` edges after `trst_n`, the
 TAP could capture BIST done without the run's failed bit, and the
@@ -52,7 +53,7 @@ commit d08db45; `runs/018_g15_grade.rst`). Its layouts stay at that RTL:
 built from release 1.2's RTL, its flow missed the die's clock insertion
 (694.8 ps against 650 ps) and flat timing (setup -25.8 ps, hold -6.3 ps),
 so the grade is not released, and `make check` no longer runs its stream
-(`make check-g15` does). Release 1.2 of the grade is open.
+(`make check-g15` does). The grade at release 1.2's RTL is open.
 
 The kit has no GDS for its SRAM macros, so the merged GDS holds them as
 outlines with pin labels. The tools are named in `tools/README.rst`.
@@ -145,8 +146,8 @@ top's bump points against its floorplan, threshold-voltage share, pins
 against release 1.1's, four-state reset check, scan flush of both final
 netlists). The sign-off command's bench and mutation checks of each level
 run beside the flow. It ends with a line `N passed, M failed`; logs are in
-`build/checks/`. From a clean clone of @CI_COMMIT@ with an empty HOME it took
-@CI_MIN@ minutes and ended `@CI_RESULT@`. The whole sign-off runs are not
+`build/checks/`. From a clean clone of 1ea87e0 with an empty HOME it took
+19.9 minutes and ended `23 passed, 0 failed`. The whole sign-off runs are not
 part of it, since each takes 20 to 75 minutes and up to 36 GB. Run them
 with
 
