@@ -75,8 +75,11 @@ low-Vt buffers.
 Resets
 ------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer in its own clock. Keep the clocks running while a reset is held.
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer in ``clk``. ``hresetn`` must rise just after a rising edge of
+``hclk``, as AHB-Lite requires, and has the AHB inputs' budget (`Port
+budgets`_). ``trst_n`` resets the TAP at once. Keep the clocks running while
+a reset is held.
 
 =======  ======  ============================================  ==================
 reset    domain  clears                                        minimum length
@@ -95,9 +98,8 @@ core's registers and the tile's copy of its parameters as they are. While
 the core is in reset, the AHB slave answers every core-side address with
 ERROR, and ``ingest_ready`` and ``result_valid`` are low.
 
-Each reset port is bounded inside the block to one ``clk`` period
-(``rst_n``), one ``hclk`` period (``hresetn``) or 10 ns (``trst_n``), with no
-hold check.
+``rst_n`` is bounded inside the block to one ``clk`` period and ``trst_n``
+to 10 ns, with no hold check.
 
 Port budgets
 ------------
@@ -131,7 +133,7 @@ output drives 5 fF.
      - clk
      - 300 ps
      - 41%
-   * - ``ahb_*`` (in and out)
+   * - ``ahb_*`` (in and out), ``hresetn`` (in)
      - south
      - M5
      - hclk
@@ -167,7 +169,7 @@ output drives 5 fF.
      -
      - no budget
      -
-   * - ``rst_n``, ``hresetn``, ``trst_n``
+   * - ``rst_n``, ``trst_n``
      - south
      - M5
      -
@@ -182,8 +184,9 @@ because ``scan_en`` low deselects every scan input.
 
 For reference, every port of ``rcf_fit`` leaves 60% of the period outside
 (444.4 ps) and keeps 40% inside (296.3 ps), with the same driver and a 10 fF
-load. Every partition input goes straight into a register and every output
-comes straight from one.
+load. Every partition input goes straight into a register (``wr_valid`` and
+``sweep_start`` also through a gate into ``wr_busy`` and ``sweep_busy``) and
+every output comes straight from one.
 
 Modes and test
 --------------
@@ -199,8 +202,9 @@ bist   as func                             0            0              1
 The BIST select is the sequencer's register at ``rcf_top`` and the port
 ``bist_sel`` at ``rcf_fit``. Change ``scan_en`` and ``test_mode`` only between
 shift and capture. Change ``test_mode`` only while every reset is held
-asserted, because the reset synchronizers' bypass is an AND-OR cell without
-a consensus term, whose output can glitch while its select changes.
+asserted, because the bypass of the core reset's synchronizer is an AND-OR
+cell without a consensus term, whose output can glitch while its select
+changes.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -237,7 +241,7 @@ chains             registers                    clock  flops per chain
 The longest chain holds 436 flops and the shortest 86 (limit 700,
 :doc:`specification`, Test). Each scan flop drives the chain from its
 inverting ``QN`` output, so the data inverts at each stage. The TAP and the
-reset synchronizers are not on the chains, and ``test_mode`` takes the
+core reset's synchronizer are not on the chains, and ``test_mode`` takes the
 resets straight from their pins.
 
 Outline and pins
@@ -371,10 +375,11 @@ and ``runs/r12_rcf_fit_ir_vss.png`` (the partition's own drop, scaled to
 1.5 GHz grade
 -------------
 
-The 1.5 GHz grade (``rcf_top_g15`` with ``rcf_fit_g15`` under it) is the
-same RTL built again for clk at 666.6 ps; release 1.1 stays the default
-build. ``make GRADE=g15 handoff`` writes its views to
-``build/g15/handoff/`` in the same form as release 1.1's. What differs for
+The 1.5 GHz grade (``rcf_top_g15`` with ``rcf_fit_g15`` under it) builds
+the RTL again for clk at 666.6 ps. It stays signed off at release 1.1's RTL
+(run 18) and is not released; release 1.2 is the default build. ``make
+GRADE=g15 handoff`` writes its views to ``build/g15/handoff/`` in the same
+form as release 1.1's. What differs for
 integration (runs/018_g15_grade.rst):
 
 - Clock: clk at 666.6 ps in func and bist mode, with the same uncertainty

@@ -173,7 +173,8 @@ Partition ports
 ---------------
 
 Every signal pin of ``rcf_fit`` lies on the edge that faces the spine. Inputs
-go straight to registers and outputs come straight from registers.
+go straight to registers (``wr_valid`` and ``sweep_start`` also through a gate
+into ``wr_busy`` and ``sweep_busy``) and outputs come straight from registers.
 
 =============  ===  =====  ==============================================
 port           dir  width  function
@@ -190,7 +191,8 @@ wr_data        in   128    beat
 wr_busy        out  1      bank writes pending, high from the cycle
                            after ``wr_valid`` through the cycle after
                            the beat's last bank write (w + 1 to w + 6
-                           for a beat in cycle w)
+                           for a reference-and-edge beat in cycle w,
+                           w + 1 to w + 2 for a captured beat)
 coef_valid     in   1      load ``coef_data``
 coef_data      in   252    K in bits 125:0, K' in 251:126, class ``c`` at
                            ``21c`` within each half
@@ -206,8 +208,10 @@ acc_valid      out  1      a sum on ``acc_data``, 14 cycles in a row
 acc_data       out  48     the sums in index order
 bist_sel       in   1      macros driven by the BIST engine
 bist_start     in   1      start March C- (one cycle)
-bist_done      out  1      BIST has ended, until the next start
-bist_fail      out  1      a read did not match, until the next start
+bist_done      out  1      BIST has ended, until the second cycle after
+                           the next ``bist_start``
+bist_fail      out  1      a read did not match, until the second cycle
+                           after the next ``bist_start``
 scan_en        in   1      scan shift enable
 test_mode      in   1      test mode
 scan_in        in   32     scan chain inputs

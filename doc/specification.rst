@@ -373,11 +373,11 @@ functional input and each reset comes straight from its pin.
 Test
 ----
 
-Every register but the reset synchronizers and the TAP is a mux-D scan flop
-(ASAP7 ``SDFHx1``, whose ``QN`` output inverts the chain). The flops are
-swapped in after the floorplan and stitched by location after global
-placement, with separate chains for each clock, so that no chain crosses
-between clocks.
+Every register but the core reset's synchronizer and the TAP is a mux-D
+scan flop (ASAP7 ``SDFHx1``, whose ``QN`` output inverts the chain). The
+flops are swapped in after the floorplan and stitched by location after
+global placement, with separate chains for each clock, so that no chain
+crosses between clocks.
 
 ========  ======  ==========================  ===================================
 level     chains  ports                       flops per chain
@@ -426,7 +426,7 @@ a script in ``make check`` or by a testbench assertion.
    * - ``set_case_analysis 0`` on ``scan_en`` and ``test_mode``
      - ``rcf_fit/func.sdc``, ``rcf_top/func.sdc``
      - func
-     - every scan flop takes its D input, every reset passes its
+     - every scan flop takes its D input, the core reset passes its
        synchronizer
      - the capture paths are timed alone
      - shift mode times the other value (sign-off ``constrained``),
@@ -434,7 +434,7 @@ a script in ``make check`` or by a testbench assertion.
    * - ``set_case_analysis 1`` on ``scan_en`` and ``test_mode``
      - ``rcf_fit/shift.sdc``, ``rcf_top/shift.sdc``
      - shift
-     - every scan flop takes its SI input, every reset bypasses its
+     - every scan flop takes its SI input, the core reset bypasses its
        synchronizer
      - the chains are timed from flop to flop
      - func mode times the other value (sign-off ``constrained``)
@@ -639,7 +639,9 @@ to low and 83 to super-low Vt, 0.2% of the top's cells).
 Synthesis aims at 92% of the clock period, because the placed wires of the
 top took about 60 ps more than the synthesis estimate. A partition's port
 budgets leave 60% of the period (444 ps) to the top, because every partition
-input goes straight into a register and every output comes straight from one.
+input goes straight into a register (``wr_valid`` and ``sweep_start`` also
+through a gate into ``wr_busy`` and ``sweep_busy``) and every output comes
+straight from one.
 
 Targets
 -------
