@@ -417,14 +417,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels to ``build/handoff/rcf_fit/``
-and ``build/handoff/rcf_top/``. They are generated from each level's final
-database, the partition's static drop ECO (``build/rcf_fit/ir_eco.odb``) and
-the top's metal-only ECO (``build/rcf_top/metal_eco.odb``), are not
-committed, and you rebuild them from the repository with the same command.
-It needs the frozen levels' whole sign-off runs first, since the static drop
-ECO takes its hot windows from their drop maps (``make signoff`` runs them
-in order). The top's GDS and DEF therefore hold the metal-only ECO's full V6
-arrays (`Power and static drop`_).
+and ``build/handoff/rcf_top/``. They are generated from each level's routed
+layout after the threshold-voltage ECO (``build/rcf_fit/eco.odb``,
+``build/rcf_top/eco.odb``), are not committed, and you rebuild them from the
+repository with the same command.
 The top's views are written on the partition's own views, and its netlist
 and parasitics instantiate ``rcf_fit`` four times, so read both levels'
 views together.
@@ -466,7 +462,7 @@ Some results rest on an estimate or a partial check. Allow for these when
 you take the block.
 
 * DRC ran on the sign-off command's sample of windows only (54 of 270 in the
-  partition and 286 of 1,426 at the top, in runs 11 and 12). The other
+  partition and 286 of 1,426 at the top, in run 20). The other
   windows were not checked.
 * The kit has no antenna rules, so an antenna count of 0 proves nothing.
 * The kit ships no GDS for its SRAMs, so the GDS holds each SRAM as an
@@ -477,10 +473,8 @@ you take the block.
 * LVS traces the metal to the pins only. ASAP7 has no LVS deck, so no device
   was extracted.
 * The sign-off command's drop model of the top loads each partition at one
-  node per M6 pin. The flat analysis (``make flat-ir``, ``make
-  flat-ir-eco``, ``make flat-ir-metal-eco``) is the die-level figure, which
-  gives every instance its own power.
-* The partition's setup margin at sign-off is +0.1 ps after the ECO.
+  node per M6 pin. The flat analysis (``make flat-ir``) is the die-level
+  figure, which gives every instance its own power.
 * The 1.5 GHz grade was judged with ``--record`` (run 18), not yet with
   ``--release`` from a clean checkout; the partition's static drop ECO was
   not run on it.

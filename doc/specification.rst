@@ -669,26 +669,29 @@ scan chain length                              700 flops           ``scripts/che
 RTL freeze
 ----------
 
+This section describes releases 1.0 and 1.1 (up to commit 249b79c);
+`Release 1.2`_ names the RTL of the current release.
+
 The RTL was first frozen at commit df4b84b, after the changes that the first
 whole sign-off runs called for (runs/008_first_signoff.rst): the reset
 synchronizers' test bypass became a kit cell (crossing check), and the
 write-port checks moved from the RTL into the partition's unit bench
 (gate-level runs from a random start). One change followed (row F3 of
 doc/design_review.rst): the lane sum readout holds its index on the last
-sum, so that no reachable read leaves an array's range. The RTL is frozen again at the commit that the README names
-with the database freeze. A later change of the RTL needs a reason from a
-report, a review or a failing test, entered in doc/design_review.rst.
+sum, so that no reachable read leaves an array's range. The RTL was frozen
+again at the database freeze (commit 79fe749). A later change of the RTL
+needs a reason from a report, a review or a failing test, entered in
+doc/design_review.rst.
 
 After release 1.1 the RTL changed at four ports, each for a failing case
 (rows C1 to C4 of doc/design_review.rst): the AHB slave's reset, the TAP's
-reset, the TAP's BIST status and the partition's busy outputs. Release 1.2
-lays both levels out again from that RTL, with the outlines and pins of
-release 1.1.
+reset, the TAP's BIST status and the partition's busy outputs
+(`Release 1.2`_).
 
 After the freeze, the SRAM simulation models in ``rtl/sim`` gained a
 stuck-at fault that a plusarg switches on, for the bench's BIST failure
-check (commit bc9af10). They are not synthesized, and the design's RTL is
-unchanged.
+check (commit bc9af10). They are not synthesized, and the design's RTL did
+not change.
 
 The die outlines that the 62% starting utilization gave are
 174.98 x 146.18 um for ``rcf_fit`` and 455.22 x 303.48 um for ``rcf_top``
@@ -700,38 +703,43 @@ the mirrored partitions' pins on track.
 Database freeze and static drop ECO
 -----------------------------------
 
-The database is frozen at commit 79fe749: ``make`` at that commit, or at any
-later commit, rebuilds the routed layouts ``build/rcf_fit/eco.odb`` and
-``build/rcf_top/eco.odb`` (after the threshold-voltage swap), which the whole
-sign-off runs of ``signoff/rcf_fit.toml`` and ``signoff/rcf_top.toml`` judge.
-Later commits leave the RTL, the constraints and the flow's scripts up to
-those layouts as they are. The RTL is frozen at the same commit.
+This section describes releases 1.0 and 1.1 (up to commit 249b79c).
 
-The static-drop hot spots are then cleared as an ECO on those layouts
-(``eco/``, ``eco/README.rst``). It takes the hot windows from the frozen
-layouts' sign-off drop maps, adds power straps and their vias there, moves
-leaf clock buffers that stand together in a window, routes the nets that the
-new shapes cut again and closes timing again, at both levels; the top reads
+The database was frozen at commit 79fe749: ``make`` at that commit rebuilt
+the routed layouts ``build/rcf_fit/eco.odb`` and ``build/rcf_top/eco.odb``
+(after the threshold-voltage swap), which the whole sign-off runs of
+``signoff/rcf_fit.toml`` and ``signoff/rcf_top.toml`` judged. Commits up to
+249b79c left the RTL, the constraints and the flow's scripts up to those
+layouts as they were.
+
+The static-drop hot spots were then cleared as an ECO on those layouts
+(``eco/``, ``eco/README.rst``). It took the hot windows from the frozen
+layouts' sign-off drop maps, added power straps and their vias there, moved
+leaf clock buffers that stood together in a window, routed the nets that the
+new shapes cut again and closed timing again, at both levels; the top read
 the partition's views written from its ECO layout. The ECO's layouts,
-``build/rcf_fit/ir_eco.odb`` and ``build/rcf_top/ir_eco.odb``, are the final
-ones, and the hand-off views are written from them. Each level's ECO has its
-own sign-off configuration, ``signoff/rcf_fit_eco.toml`` and
-``signoff/rcf_top_eco.toml``, with the same locked limits, a ``[frozen]``
-table that names the frozen layout and what the ECO keeps (logic, ports,
-pins and their order, outline, placement and clock tree; at the top M9 and
-the bumps as well), and the ECO's targets as goals: the worse rail's static
-drop below the frozen layout's figure, and no cell removed. Any RTL or bench
-change that an ECO needs is a patch in ``eco/`` applied to a copy.
+``build/rcf_fit/ir_eco.odb`` and ``build/rcf_top/ir_eco.odb``, were release
+1.0's final ones (release 1.1 kept the partition's), and the hand-off views
+of those releases were written from the final layouts. Each
+level's ECO has its own sign-off configuration, ``signoff/rcf_fit_eco.toml``
+and ``signoff/rcf_top_eco.toml``, with the same locked limits, a
+``[frozen]`` table that names the frozen layout and what the ECO keeps
+(logic, ports, pins and their order, outline, placement and clock tree; at
+the top M9 and the bumps as well), and the ECO's targets as goals: the worse
+rail's static drop below the frozen layout's figure, and no cell removed.
+Any RTL or bench change that an ECO needed was a patch in ``eco/`` applied
+to a copy.
 
 At the top, the sign-off command loads each partition at one node on each of
-its M6 pin straps, and the top's worst point on each rail lies on such a
-node. Its drop lies in M8 and M9 between the bumps and the node and in the
+its M6 pin straps, and the top's worst point on each rail lay on such a
+node. Its drop lay in M8 and M9 between the bumps and the node and in the
 V6 array under it (runs/010_static_drop_closure.rst), which no strap over
-the top's own cells changes, while M9 and the bumps are frozen and M8 is
-already at its widest straps at the bump pitch. The top's ECO therefore works on
-the hot windows of its own cells, and its gain is measured by the flat
-analysis of the die (``make flat-ir-eco``): each rail's drop of the die and
-the top's share must come out below the frozen layouts' flat figures.
+the top's own cells changes, while M9 and the bumps were frozen and M8 was
+already at its widest straps at the bump pitch. The top's ECO therefore
+worked on the hot windows of its own cells, and its gain was measured by the
+flat analysis of the die (``make flat-ir-eco`` at commit 249b79c): each
+rail's drop of the die and the top's share had to come out below the frozen
+layouts' flat figures.
 
 Release 1.0 is commit 4c566ac. Its one ``make signoff`` from a clean
 checkout (runs/013_release.rst) rebuilt the frozen layouts with the check
@@ -741,14 +749,17 @@ the ECO levels with ``--release``.
 Metal-only ECO
 --------------
 
-The top's worst sign-off drop lies on the partitions' load nodes, and part
+This section describes release 1.1 (up to commit 249b79c).
+
+The top's worst sign-off drop lay on the partitions' load nodes, and part
 of it in the V6 arrays between the partitions' M6 power pins and the top's
 M7 straps over them. The power grid built those arrays with two columns of
 cuts across the 0.544 um strap (cut pitch 0.34 um), where seven fit at the
 deck's 45 nm cut spacing. A second, metal-only ECO on the static drop ECO's
-top (``make metal-eco``, ``eco/README.rst``) replaces every such array of
-the top by the full one. Each new array keeps the metal of the old one on M6
-and M7, so no cell, no wire of a signal and no other layer changes. M7 over
+top (``make metal-eco`` at commit 249b79c, ``eco/README.rst``) replaced
+every such array of the top by the full one. Each new array kept the metal
+of the old one on M6 and M7, so no cell, no wire of a signal and no other
+layer changed. M7 over
 the partitions is already at the layer's widest strap (0.544 um) and
 carries no signal, and the M8 and M9 straps stand at the deck's largest
 width (2 um) with 1.125 um gaps, where a new strap would need 1 um on both
@@ -762,11 +773,10 @@ counts a via array as a shape of its metal layers; the ECO keeps their
 metal, runs/014_metal_eco.rst), and three goals: no cell added, removed
 or resized, and the worse rail's drop at 1.46% or less, below both rails'
 figures of release 1.0's final top (1.470% VDD and 1.461% VSS). Its layout
-is the final top, and the static drop ECO's top becomes an intermediate
-layout.
+was release 1.1's final top.
 
-Release 1.1 (runs/015_release_1_1.rst) signs off the partition's static
-drop ECO and the metal-only ECO's top with ``--release``; the top's drop is
+Release 1.1 (runs/015_release_1_1.rst) signed off the partition's static
+drop ECO and the metal-only ECO's top with ``--release``; the top's drop was
 1.391% on VDD and 1.379% on VSS.
 
 Release 1.2
